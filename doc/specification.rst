@@ -1,0 +1,459 @@
+Specification
+=============
+
+Kolguyev-RFFT is the range-FFT and corner-turn subsystem of an imaging radar processor. It receives 32 channels
+of complex baseband from the front-end interface, removes the mean of every chirp, applies a window, computes a
+256-point FFT, keeps range bins 0 to 127 and stores them as tiles of 8 chirps x 128 bins x 4 channels. The
+chip's cube DMA reads every finished tile back in Doppler order over the network-on-chip. The design is built in
+ASAP7 for a 1.0 GHz core clock at the SS corner (0.63 V, 100 C).
+
+The subsystem is eight identical lanes, each serving four channels, and the top logic. The lane is hardened once
+and placed eight times. Ports and registers are specified in the interface document. This document gives the
+function of every unit, the arithmetic, the memory organization, the clocks and resets, and the floorplan with
+its budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (plan)
+     - Macros
+   * - Lane
+     - ``rfft_lane``
+     - ``u_lane0`` to ``u_lane7``
+     - 24,000
+     - 13
+   * - Top
+     - ``rfft_top``
+     -
+     - 14,000
+     - 8 lanes
+
+The core clock is ``clk`` (1.0 ns) and the AHB-Lite clock ``hclk`` (2.5 ns), asynchronous to ``clk``. The lane has
+``clk`` only. The operating modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en``
+is 1.
+
+Lane
+----
+
+The lane is a pipeline that takes one sample per cycle and runs west to east through five units. No unit can
+stall the ingest bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Memories
+   * - DC removal
+     - ``rfft_dc_remove``
+     - 2 x ``fakeram7_256x34``
+   * - Window
+     - ``rfft_window``
+     - 1 x ``fakeram7_64x28``
+   * - FFT
+     - ``rfft_fft``
+     - 2 x ``fakeregfile_64x64``
+   * - Corner-turn writer
+     - ``rfft_ct_writer``
+     -
+   * - Bank arbitration
+     - ``rfft_ct_banks``
+     - 8 x ``fakeram_256x128``
+   * - DMA reader
+     - ``rfft_ct_reader``
+     -
+   * - Lane registers
+     - ``rfft_lane_regs``
+     -
+
+Every memory is reached through a wrapper (``rfft_sram_256x34``, ``rfft_sram_64x28``, ``rfft_sram_64x64_1r1w``,
+``rfft_sram_256x128``). Clock gates are ``rfft_clock_gate`` and synchronizers ``rfft_sync`` and
+``rfft_reset_sync``.
+
+DC removal
+~~~~~~~~~~
+
+The unit holds two chirp buffers. It writes chirp k into one while it reads chirp k-1 out of the other. Sample i
+of a chirp (0 to 255) is written at address i as ``{excise_flag, I, Q}`` in 34 bits: bits [15:0] I, bits [31:16]
+Q, bit 32 the interference flag (written as zero in the base revision) and bit 33 zero. While the chirp is written
+the unit sums I and Q in 24-bit accumulators. When the 256th sample is written the means are
+
+    mean = (sum + 128) >>> 8
+
+where ``>>>`` is an arithmetic shift, which rounds half up. The chirp, its channel, frame count and a flag for
+"period bad so far" then wait for the read side.
+
+The read side reads a waiting chirp in 256 consecutive cycles and sends
+
+    out = sat16(x - mean)
+
+for I and Q, where ``sat16`` limits to -32768 and 32767. A chirp's read-out starts when the previous read-out
+has ended and the chirp is complete. Framing follows the interface document: a chirp cut short by an early
+``ing_first`` is never read out.
+
+Flush. The FFT holds the second half of each chirp in its delays until the next frame of 256 samples pushes it
+out. When a read-out ends and no further chirp has started to arrive (no sample of a new chirp has been
+written), the read side sends one frame of 256 zero samples marked as a flush. A chirp that starts to arrive
+during a flush waits in its buffer and is read out after the flush. Because a flush lasts exactly as long as a
+chirp at full rate, two buffers are enough for any gap: no chirp is lost. When a read-out ends and a new chirp
+has started to arrive but is not complete, no flush is sent and that chirp is read out when it completes.
+
+Window
+~~~~~~
+
+The window multiplies I and Q by a 12-bit unsigned coefficient w (value w / 4096):
+
+    out = (x * w + 2048) >>> 12
+
+Sample i uses coefficient ``c[i]`` for i < 128 and ``c[255 - i]`` for i >= 128. The table word j holds
+``c[2j]`` in bits [11:0] and ``c[2j+1]`` in bits [23:12], so the stream reads one word every two samples. For
+any input, the output lies between -32760 and 32759. A flush frame passes as zeros.
+
+FFT
+~~~
+
+The FFT is a 256-point radix-2^k decimation-in-frequency single-delay-feedback (SDF) pipeline of eight stages.
+Input is in natural order, output in bit-reversed order: output position p holds bin ``bitrev8(p)``. Stage s (1
+to 8) has a feedback delay of D = 2^(8-s) samples. Stage 1's delay of 128 samples is a ``fakeregfile_64x64``
+holding two 32-bit samples per word. Stage 2's delay of 64 samples is the other ``fakeregfile_64x64``, one sample
+per word. The delays of 32 samples and less are flip-flops.
+
+Each stage advances its delay and its position counter only on a valid sample. The registers outside the
+feedback loops run every cycle and carry a valid bit, so the last chirp of a burst leaves the pipeline as soon
+as the flush frame has pushed it out of the delays.
+
+Arithmetic. The FFT is defined exactly by the following recipe, which the reference model implements and the
+RTL reproduces bit for bit. Let x be the 256 samples of a frame in stream order. Stage s combines, within each
+block of 2D positions, position p with position p + D:
+
+    y[p] = rnd2(x[p] + x[p + D])
+
+    y[p + D] = rnd2(x[p] - x[p + D])
+
+where ``rnd2(v) = (v + 1) >>> 1`` for I and Q separately. Every output y[p] of stages 1 to 7 is then rotated by
+``W^e``, with W = exp(-2 pi j / 256) and the exponent ``e = e_s(p)`` defined below. Stage 8 has no rotation.
+
+Rotation arithmetic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exponent
+     - Result
+   * - 0
+     - unchanged
+   * - 64
+     - ``(re, im) -> (im, -re)``
+   * - 128
+     - ``(re, im) -> (-re, -im)``
+   * - 192
+     - ``(re, im) -> (-im, re)``
+   * - any other
+     - ``re' = (re*C + im*S + 8192) >>> 14``, ``im' = (im*C - re*S + 8192) >>> 14``, saturated to the
+       stage width, where ``C = round(2^14 cos(2 pi e / 256))`` and ``S = round(2^14 sin(2 pi e / 256))``,
+       rounded half away from zero
+
+Stage widths. Stage 1 takes the 16-bit window output and produces 16-bit I and Q (the halving keeps every sum
+and difference within 16 bits, so the 128-sample delay holds 32 bits a sample). Stages 2 to 8 take and produce
+17-bit I and Q. The FFT output is stage 8's result saturated to 16 bits. A rotation never raises a magnitude, so
+every component stays below sqrt(2) x 32760 = 46,330 and the 17-bit stages never saturate in practice. The
+output equals the DFT divided by 256.
+
+Exponents. Write the position p in bits p[7] to p[0]. After stage t, bit p[7-j] for j < t holds bin bit k_j
+(stage j+1 decided it), and bits p[i] for i <= 7-t hold the remaining time index bits n_i. The DFT's factor
+``W^(n k)`` is the product of the terms ``W^(n_i k_j 2^(i+j))``. Terms with i + j = 7 are the butterflies' own
+sign, and terms with i + j > 7 vanish. A term with i + j <= 6 is applied after stage
+
+    t(i, j) = min(K * ceil((j + 1) / K), 7 - i)
+
+where K is the radix exponent. So
+
+    e_t(p) = sum over (i, j) with i + j <= 6 and t(i, j) = t of p[i] * p[7-j] * 2^(i+j), modulo 256.
+
+With K = 1 every term is applied as early as possible (plain radix-2). With K = 4 (radix-2^4) the rotations after
+stages 1, 3, 5 and 7 are trivial or multiples of W^16, those after stages 2 and 6 are constant rotations, and only
+stage 4's is a general twiddle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FFT_MULTIPLIERS``
+     - K
+     - Decomposition
+     - General rotations after stage
+   * - 1
+     - 4
+     - radix-2^4 (16 x 16)
+     - 4
+   * - 2
+     - 3
+     - radix-2^3 (8 x 8 x 4)
+     - 3, 6
+   * - 3
+     - 2
+     - radix-2^2
+     - 2, 4, 6
+
+``FFT_MULTIPLIERS`` is set in the lane package ``rfft_lane_pkg`` and never by an instance override. It changes the
+size of the FFT and its rounding points, never its throughput or latency at the ports. A constant rotation may be
+built from shifts and adds, but it must give exactly the product above.
+
+Signal-to-quantization-noise ratio. The model compares the FFT against a double-precision FFT of the same window
+output, divided by 256, and reports the ratio of signal power to error power over all 256 bins. The figures are
+in the section Fixed point.
+
+Corner-turn writer
+~~~~~~~~~~~~~~~~~~
+
+The writer keeps the even output positions, which are bins 0 to 127. Output positions 8j to 8j+7 hold bins b,
+b+64, b+32 and b+96 at their even positions, with ``b = bitrev5(j)``. The writer packs them into one 128-bit word:
+bits [31:0] bin b, [63:32] bin b+32, [95:64] bin b+64 and [127:96] bin b+96, each sample ``{Q, I}``. It writes
+one word every eight output samples, 32 words a chirp.
+
+For tile t, channel c, chirp slot n and group b, the word lies at address ``{t, c, b}`` (bit 7 t, bits 6:5 c, bits
+4:0 b) of bank ``(n + b) mod 8``. The eight chirps of one bin and channel are in eight different banks at one
+address, so one cycle of reads from all eight banks gives a Doppler vector.
+
+The writer discards the output of a flush frame and of every chirp of a dropped period, and applies the tile
+ownership rules of the interface document. It never stalls.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each cycle, the arbiter grants the banks to the writer (one bank), else to the DMA reader (all eight banks at one
+address), else to a debug read (one bank). The grant and the skewed bank select take one cycle and drive the
+eight banks' address, data and enable pins from registers, so the macros' input registers capture them in the
+next cycle. The writer writes one bank in one cycle of eight, so the DMA reader waits at most one cycle for it.
+
+DMA reader
+~~~~~~~~~~
+
+A request for tile t, channel c and bin r reads address ``{t, c, b}`` of all eight banks, with ``b = r mod 32``
+and ``g = r / 32``. It takes bits ``[32g+31:32g]`` of every bank and rotates the eight samples by b, so that chirp
+n's sample is the one from bank ``(n + b) mod 8``. The planned pipeline is: request register, grant and skewed
+select, macro read, per-bank sample select, rotate, output register. That is five cycles to the first beat and
+leaves one in reserve against the six-cycle limit. Beats 0 to 3 carry chirps 0 and 1, 2 and 3, 4 and 5, and 6 and
+7. A request to a tile that is not held passes through the same pipeline without reading the banks and returns
+zero data with the error flag.
+
+The reader holds a request queue of four entries and a response buffer of four vectors, which covers the credit
+round trip on both lane ports. It lowers ``dma_req_ready`` when fewer than four entries are free.
+
+Lane registers
+~~~~~~~~~~~~~~
+
+``rfft_lane_regs`` decodes the configuration port, holds the status and counters, writes and reads the window
+table through the window unit, and runs debug reads through the bank arbiter. ``LANE_VERSION`` is 1 in the base
+revision.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - AHB-Lite slave
+     - ``rfft_ahb_slave``
+     - ``hclk``
+     - Decodes the address, checks size and alignment, and passes each register access to ``clk`` by a
+       four-phase request and acknowledge.
+   * - Configuration
+     - ``rfft_regs``
+     - ``clk``
+     - Top registers, interrupt status, and the configuration port of each lane.
+   * - Chirp sequencer
+     - ``rfft_sequencer``
+     - ``clk``
+     - Counts chirps, frames and completed tiles, collects the lanes' tile and error events.
+   * - Ingest distribution
+     - ``rfft_ingest``
+     - ``clk``
+     - Registers each lane's ingest bus at the west edge and carries it to its lane in a fixed number of
+       register stages.
+   * - Read merge
+     - ``rfft_read_merge``
+     - ``clk``
+     - Keeps a request queue and a tag queue for each lane, forwards requests to the lanes, gathers each
+       response's four beats into one word and merges the lanes round-robin onto the NoC stream.
+
+The interrupt lines leave through synchronizers into ``hclk`` and a register at the port.
+
+Resets and the register handshake
+---------------------------------
+
+Every flip-flop has a synchronous reset or none, because ASAP7 scan flip-flops have no asynchronous reset.
+``rst_n`` passes through ``rfft_reset_sync`` (two stages) into ``clk``, and ``hresetn`` through its own into
+``hclk``. A clock gate is enabled while its domain is in reset, so the synchronous resets behind it take
+effect.
+
+A register access crosses the clock domains by a four-phase handshake. The fabric side raises a request with
+the access held steady. The core side performs the access once, raises an acknowledge and holds the read data
+steady. The fabric side completes the AHB transfer and drops the request, and the core side then drops the
+acknowledge. Both control signals pass two-stage synchronizers, and the data crosses held steady, qualified by
+them.
+
+Each reset is also synchronized into the other domain. The core side stays in reset until its synchronized
+request reads zero, so an access that the fabric has abandoned is never performed after a short core reset.
+After its own reset, the fabric side raises no request until its synchronized acknowledge reads zero, so a
+stale acknowledge never completes a new access. When the fabric side sees the core in reset, it ends the
+pending access with ERROR. The core side performs an access only while the fabric is out of reset. The
+protocol models of the section Protocol models check these rules.
+
+Minimum reset pulse widths are two cycles of the reset's own clock.
+
+Fixed point
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Format
+     - Rounding
+   * - Ingest
+     - 16-bit I and Q
+     -
+   * - Chirp mean
+     - 24-bit sum, 16-bit mean
+     - half up
+   * - DC removal output
+     - 16-bit, saturated
+     -
+   * - Window coefficient
+     - 12-bit unsigned, w / 4096
+     -
+   * - Window output
+     - 16-bit
+     - half up
+   * - Stage 1 output
+     - 16-bit, halved
+     - half up
+   * - Stages 2 to 8
+     - 17-bit, halved
+     - half up
+   * - Rotation coefficients
+     - 15-bit signed, 2^14 = 1
+     - to nearest
+   * - FFT output and tile samples
+     - 16-bit, saturated
+     -
+
+The SQNR figures that the model measures are listed in the model's output and in the run record of the first
+model run.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Source
+   * - ``clk``
+     - 1.0 ns (``func``), 10 ns (``shift``)
+     - 30 ps
+     - 10 ps
+     - PLL at the southwest corner
+   * - ``hclk``
+     - 2.5 ns (``func``), 10 ns (``shift``)
+     - 75 ps
+     - 75 ps
+     - fabric
+
+The clock enters at the southwest corner and runs on one trunk to the die centre, where it branches to the eight
+lane clock pins at the middle of each lane's south edge. Derated at SS, the top's insertion to the lane pins is
+at most 360 ps with the pins within 20 ps of each other, and the lane's insertion from its pin is at most 200 ps
+with 30 ps of skew. The sum, 560 ps, is within the 600 ps limit. About 36 ps of the 100 ps skew limit goes to the
+5% derate on the roughly 360 ps of each path that the trunk does not share. The top's own registers are balanced
+to the lanes' register arrival (lane pin plus the lane's insertion from its timing view), so the registers on the
+two sides of every lane port are clocked within 15 ps of each other.
+
+Floorplan
+---------
+
+The lane is a landscape rectangle of about 215 x 100 um. Its macros cover 12,540 um2: eight banks of 16.72 x
+84.0 um (11,236 um2), two chirp buffers of 8.93 x 42.0 um (750 um2), two delay memories of 8.36 x 28.0 um (468
+um2) and the window table of 14.63 x 6.0 um (88 um2). The banks stand in one row along the north edge, as four
+pairs mirrored to face each other across a pin gap, so the row is about 134 um wide plus the gaps. Their pins
+are on M4, and they block M1 to M4 only, so bank data runs over them on M5 and M6. The chirp buffers are stacked
+against the west edge with their pins facing east, and the delay memories and the window table stand beside
+them. DC removal, window and FFT fill the west part, and the writer, arbiter, sample select and reader fill the
+band under the banks, so the read mux is central and the read port leaves from the east edge.
+
+Utilization is the standard-cell area of the routed lane (every cell but fill and decap) over the core area less
+the macro footprints. With a 215 x 100 um outline, 8,960 um2 remain for cells, and 52% of that is about 4,660
+um2, which at an average ASAP7 cell of 0.19 um2 holds the planned 24,000 cells. The outline is a trial until RTL
+freeze, when it is set from a run past clock tree and hold repair so that the routed base lane is at 52%.
+
+The top has two columns of four lanes, all in orientation R0, with channels of at most 12 um between them. A west
+strip holds the ingest registers and the clock entry, an east strip the read merge and the NoC registers, and a
+south strip the AHB-Lite slave, configuration and sequencer. Each strip is at least 18 um wide so that its rows
+get taps. The die is about 485 x 460 um: 18 + 215 + 12 + 215 + 18 um plus margins across, and 4 x 100 + 3 x 12
++ 18 um plus margins up. The east-column lanes take their ingest (37 wires a lane, 148 a channel pair) through the
+horizontal channels past the west-column lanes, and the west-column read ports (about 85 wires a lane) go east
+through the same channels, about 120 wires a channel against about 430 tracks on M4 and M6 in 12 um.
+
+Lanes route signals and supply on M1 to M6, with M6 supply pins. The top routes signals on M1 to M7, and its
+supply grid is M8 and M9, joined to the lanes' M6 straps through M7 vias. The top is fed from a flip-chip bump
+array on M9 with each rail's bumps on a 40 um pitch, VDD and VSS interleaved, and the power configuration names
+the points along the M9 straps under each 16 um bump pad as its sources.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Top
+     - Whole
+   * - Cells (plan)
+     - 24,000
+     - 14,000
+     - 206,000
+   * - Macros
+     - 13
+     -
+     - 104
+   * - Utilization
+     - 52% base, about 56% final
+     -
+     -
+   * - Static IR drop per rail
+     - 0.5%
+     - 2.5%
+     - 3%
+   * - Clock insertion, SS, derated
+     - 200 ps from the lane pin
+     - 360 ps to the lane pins
+     - 600 ps
+   * - Clock skew, derated
+     - 30 ps
+     - 20 ps between lane pins
+     - 100 ps
+   * - SLVT share of cells
+     - at most 25%
+     - at most 25%
+     - at most 25%
+
+Macro power counts at least 4 mW for a 256x128, 1.5 mW for a 256x34, 2 mW for a 64x64 and 0.5 mW for a 64x28 at
+1.0 GHz, 39.5 mW of macros in each lane. The power and IR corner is SS.
+
+Lane port timing. Every lane port is a register-to-register path across the lane edge. The lane keeps 350 ps of
+each such path and gives the top 650 ps, counted from the registers' clock arrival on both sides. Drivers and
+loads at the ports are a ``BUFx4_ASAP7_75t_L`` and 4 fF at lane pins, and the same driver and 10 fF at the die
+edge.
