@@ -177,8 +177,9 @@ where K is the radix exponent. So
     e_t(p) = sum over (i, j) with i + j <= 6 and t(i, j) = t of p[i] * p[7-j] * 2^(i+j), modulo 256.
 
 With K = 1 every term is applied as early as possible (plain radix-2). With K = 4 (radix-2^4) the rotations after
-stages 1, 3, 5 and 7 are trivial or multiples of W^16, those after stages 2 and 6 are constant rotations, and only
-stage 4's is a general twiddle.
+stages 1 and 5 are quarter turns (exponents 0 and 64), those after stages 2 and 6 are multiples of W^32 and those
+after stages 3 and 7 multiples of W^16, both built as constant rotations, and only stage 4's, with 90 distinct
+exponents, is a general twiddle.
 
 .. list-table::
    :header-rows: 1

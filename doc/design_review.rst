@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan. Each
+finding below was worked through a concrete case, and the plan was changed as its row states. The last column
+names the bench run or flow run that covers the finding. Bench runs are the plusargs of the top bench
+(``tb/rfft_top_tb.sv``) unless the lane bench is named. Rows whose run belongs to a later stage of the flow say
+so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - With every FFT register advancing only on a sample, the registers outside the delays keep the last
+       outputs, so one flush frame of 256 zeros leaves the last chirp's b = 31 word (bins 31, 63, 95, 127) inside
+       the FFT. The tile is never completed or reported.
+     - Serious
+     - Registers outside the feedback loops run every cycle with a valid bit. Only the delays and stage counters
+       advance per sample.
+     - ``+test=burst_end``: every bin of the last chirp is delivered and its tile is reported.
+   * - DR-02
+     - A flush started although the next frame's first chirp has begun delays that chirp's read-out by up to
+       256 cycles, and the chirp after it overwrites a buffer still being read.
+     - Serious
+     - Flush only when no chirp has started to arrive as a read-out ends. A chirp arriving during a flush waits.
+     - ``+test=gaps``: frame gaps of 0, 1, 255, 256 and 257 cycles, no chirp lost.
+   * - DR-03
+     - One lane returns one vector in four cycles, so one lane's tile takes at least 2,048 cycles, and eight
+       lanes drained in turn take 16,384 against a tile period of 8,192. A shared request ready lets one busy
+       lane block the rest.
+     - Serious
+     - Per-lane request queues in the read merge. ``noc_req_ready`` depends only on the addressed lane. The
+       interface binds the DMA to interleave lanes (at most four requests in a row to one lane, at least three
+       lanes busy).
+     - ``+test=workload`` with the worst allowed request order: ``FIGURE samples_per_kcycle`` 1000, no chirp
+       dropped.
+   * - DR-04
+     - The lane sees a low ``dma_rsp_ready`` a cycle late and sends one more beat, which a full gather word
+       cannot take. The request side has the same loop.
+     - Serious
+     - Credits on every registered handshake, with room for every transfer in flight: two beats per lane beyond
+       the gather word in the merge, and the request round trip in the lane.
+     - ``+test=backpressure``: long and random NoC back-pressure, every beat and request counted.
+   * - DR-05
+     - With two tiles, a DMA that drains at half the needed rate still delivers everything late and the figure
+       reads 1000.
+     - Serious
+     - The workload runs at least four full-rate tile periods and fails on any dropped chirp or tile.
+     - ``+test=workload`` itself.
+   * - DR-06
+     - A stage-1 difference (20,000 - (-20,000) = 40,000) needs 17 bits, but the packed 128-sample delay holds
+       16.
+     - Minor
+     - Stage 1 halves both outputs with rounding, DC removal saturates to 16 bits, and the window keeps its
+       output within -32760 to 32759. The specification states the SQNR.
+     - Model SQNR figure (``python3 model/rfft_model.py``) and ``+test=full_scale`` with the model's
+       full-scale opposite-sign chirp.
+   * - DR-07
+     - After ``hresetn`` alone, a stale acknowledge completes the next access. After a short ``rst_n`` pulse, a
+       write reported as ERROR still lands.
+     - Serious
+     - Each reset synchronized into the other domain. The core stays in reset until its synchronized request
+       reads zero. The fabric raises no request until its synchronized acknowledge reads zero. An ERROR access
+       has no effect. Minimum pulse widths of two cycles.
+     - ``+test=core_reset`` and ``+test=fabric_reset``: two-cycle pulses in mid-access and an access in the
+       first cycle after each reset. Protocol model ``reg_handshake``.
+   * - DR-08
+     - Dropping single chirps lets the writer resume mid-tile, so every vector of the tile holds one sample
+       from two periods earlier, with no error on the response.
+     - Serious
+     - On overrun the writer drops up to the next tile boundary of its chirp count. The tile is counted as
+       dropped and never reported, and the tile parity stays tied to the count.
+     - ``+test=overrun``: a DMA slower than the tile period, no stale sample delivered, dropped tile counted.
+       Protocol model ``tile_ownership``.
+   * - DR-09
+     - A registered ``scan_en`` captures chain data on the first shift edge, and a synchronous reset behind a
+       closed clock gate never takes effect.
+     - Serious
+     - Scan ports are not registered and are timed in ``shift``. Every clock gate is enabled during its
+       domain's reset.
+     - Scan shift simulation through every chain and the four-state reset simulation (first full pass, after
+       chain stitching). The clock-gate enable is covered now by every bench run starting from reset.
+   * - DR-10
+     - 360 + 220 ps reads 609 ps with the 5% late derate, and a split at the root leaves about 550 ps unshared,
+       which adds 55 ps of skew.
+     - Serious
+     - Budgets stated derated: lane 200 ps and 30 ps, top 360 ps to the lane pins and 20 ps between them. One
+       trunk to the die centre.
+     - Flat-timing script at SS with the sign-off derates, after the clock trees are built (first full pass).
+   * - DR-11
+     - Top registers clocked at the lane pins, about 200 ps before the lane registers, give 220 ps of skew on
+       every lane port and thousands of hold buffers.
+     - Serious
+     - Top registers balanced to the lane registers' arrival, taken from the lane's timing view, within 15 ps.
+     - Flat timing: skew between the two registers of every lane port, and the hold buffer count in the run
+       record (first full pass).
+   * - DR-12
+     - Hold buffers on about 1,400 SRAM inputs and repair add 8 to 24% of cell area, so an outline set at 52%
+       after placement ends at 56 to 64% routed.
+     - Serious
+     - Utilization is defined on the routed lane, and the outline is set at RTL freeze from a run past clock
+       tree and hold repair.
+     - Utilization from the floorplan check on the placed lane now, and on the routed base and final lanes
+       (first full pass and final revision).
+   * - DR-13
+     - Logic in 8 to 18 um pin gaps and in 12 um strips and channels breaks the 30 um tap rule.
+     - Serious
+     - Pin gaps and the vertical channel carry wires only, strips are at least 18 um, short row segments get
+       taps by script, and bank data crosses the banks on M5 and M6.
+     - Floorplan check in CI (keep-outs, taps) and ``signoff run --early`` on the placed lane (taps).
+   * - DR-14
+     - At 1.6 W/mm2 from the macros alone, point feeds at 50 um bumps read 2.7% at the top, more than its share.
+     - Serious
+     - Bumps at 40 um per rail, sources along the straps under each 16 um pad, split 0.5% lane and 2.5% top.
+     - Sign-off ir at both levels with the source map in the power configuration (first full pass).
+   * - DR-15
+     - The sizing rule counts synthesized cells, but the estimates are placed cells, and hold buffers add
+       thousands after placement.
+     - Minor
+     - Placed cells are counted after the first placement, and again after clock tree and hold repair.
+       ``FFT_MULTIPLIERS`` changes only with a written reason.
+     - Cell counts in the run record of the first placement.

@@ -1,0 +1,458 @@
+import math
+import shutil
+from functools import lru_cache
+
+import numpy as np
+import pytest
+
+import gen_vectors
+import rfft_model as model
+
+HANN = model.hann_coefficients()
+RECTANGULAR = model.rectangular_coefficients()
+
+
+def random_samples(seed, low, high):
+    return np.random.RandomState(seed).randint(low, high + 1, size=(model.CHIRP_LENGTH, 2)).astype(np.int64)
+
+
+def textbook_dif(samples):
+    values = model.as_complex(np.asarray(samples, dtype=np.float64))
+    size = model.CHIRP_LENGTH
+    while size > 1:
+        half = size // 2
+        twiddle = np.exp(-2j * np.pi * np.arange(half) / size)
+        blocks = values.reshape(-1, 2, half)
+        top = (blocks[:, 0] + blocks[:, 1]) / 2
+        bottom = (blocks[:, 0] - blocks[:, 1]) / 2 * twiddle
+        values = np.stack([top, bottom], axis=1).reshape(-1)
+        size = half
+    return values
+
+
+# fft recipe
+
+@pytest.mark.parametrize("radix_exponent", [1, 2, 3, 4])
+def test_exponent_rule_gives_the_dft(radix_exponent):
+    windowed = random_samples(1, model.WINDOW_MIN, model.WINDOW_MAX)
+    outputs = model.bins_from_positions(model.fft_radix_float(windowed, radix_exponent))
+    assert np.abs(outputs - model.reference_bins(windowed)).max() < 1e-9
+
+
+@pytest.mark.parametrize("multipliers", [1, 2, 3])
+def test_fft_within_quantization_bound(multipliers):
+    radix_exponent = model.RADIX_EXPONENT[multipliers]
+    bound = model.error_bound(radix_exponent)
+    for seed in range(20):
+        windowed = random_samples(seed, model.WINDOW_MIN, model.WINDOW_MAX)
+        outputs = model.as_complex(model.bins_from_positions(model.fft(windowed, multipliers)))
+        error = np.abs(outputs - model.reference_bins(windowed)).max()
+        assert error <= bound, f"seed {seed}: error {error:.2f} above bound {bound:.2f}"
+
+
+def test_radix2_within_quantization_bound():
+    # a general stage-1 rotation can exceed 16 bits, so the inputs stay below 32760 / sqrt(2)
+    bound = model.error_bound(1)
+    for seed in range(20):
+        windowed = random_samples(seed, -23000, 23000)
+        assert model.fft_error(windowed, 1) <= bound
+
+
+@pytest.mark.parametrize("multipliers", [1, 2, 3])
+def test_sqnr_of_full_scale_tones(multipliers):
+    inputs = model.measurement_inputs("full-scale tone", count=8)
+    assert model.sqnr_db(model.RADIX_EXPONENT[multipliers], inputs) > 58
+
+
+def test_radix2_exponents_are_the_textbook_twiddles():
+    table = model.exponents(1)
+    for stage in range(1, model.STAGES):
+        distance = 1 << (model.STAGES - stage)
+        for p in range(model.CHIRP_LENGTH):
+            lower_half = model.bit(p, model.STAGES - stage)
+            expected = lower_half * (p % distance) << (stage - 1)
+            assert table[stage, p] == expected % model.CHIRP_LENGTH
+
+
+def test_radix2_float_recipe_equals_textbook_dif():
+    windowed = random_samples(2, model.WINDOW_MIN, model.WINDOW_MAX)
+    assert np.abs(model.fft_radix_float(windowed, 1) - textbook_dif(windowed)).max() < 1e-9
+
+
+def test_stage_widths_hold_for_extreme_inputs():
+    for pattern in (model.WINDOW_MIN, model.WINDOW_MAX):
+        for multipliers in (1, 2, 3):
+            model.fft(np.full((model.CHIRP_LENGTH, 2), pattern), multipliers)
+
+
+def test_fft_rejects_input_outside_window_range():
+    with pytest.raises(ValueError):
+        model.fft(np.full((model.CHIRP_LENGTH, 2), -32768))
+
+
+@pytest.mark.parametrize("frequency", [0, 1, 5, 64, 100, 127, 128, 200, 255])
+def test_bit_reversed_placement(frequency):
+    windowed = model.quantize(16000 * np.exp(2j * np.pi * frequency * np.arange(256) / 256))
+    outputs = model.fft(windowed)
+    position = model.bitrev(frequency, 8)
+    magnitude = np.abs(model.as_complex(outputs))
+    assert magnitude[position] > 15990
+    assert np.delete(magnitude, position).max() < 8
+
+
+def test_coefficient_rounding_is_unambiguous():
+    for e in range(model.CHIRP_LENGTH):
+        for value in (math.cos(2 * math.pi * e / 256), math.sin(2 * math.pi * e / 256)):
+            scaled = abs(value) * model.TWIDDLE_ONE
+            assert abs(scaled - math.floor(scaled) - 0.5) > 1e-6
+    cosine, sine = model.twiddle_table()
+    angle = 2 * np.pi * np.arange(model.CHIRP_LENGTH) / model.CHIRP_LENGTH
+    assert np.abs(cosine - model.TWIDDLE_ONE * np.cos(angle)).max() <= 0.5
+    assert np.abs(sine - model.TWIDDLE_ONE * np.sin(angle)).max() <= 0.5
+    general = model.is_general(np.arange(model.CHIRP_LENGTH))
+    assert np.abs(cosine[general]).max() < model.TWIDDLE_ONE
+    assert np.abs(sine[general]).max() < model.TWIDDLE_ONE
+    assert cosine[32] == 11585 and sine[32] == 11585
+    assert cosine[1] == 16379 and sine[1] == 402
+
+
+def test_corrupted_twiddle_is_detected():
+    windowed = random_samples(3, -20000, 20000)
+    cosine, sine = model.twiddle_table()
+    swapped_cosine = cosine.copy()
+    swapped_sine = sine.copy()
+    swapped_cosine[16], swapped_sine[16] = sine[16], cosine[16]
+    assert model.fft_within_bound(windowed, 4)
+    assert not model.fft_within_bound(windowed, 4, (swapped_cosine, swapped_sine))
+
+
+# saturation
+
+def test_dc_removal_saturates():
+    samples = np.full((model.CHIRP_LENGTH, 2), -32768)
+    samples[0] = [32767, -32768]
+    samples[1] = [-32768, 32767]
+    output = model.dc_remove(samples)
+    assert output[0, 0] == 32767 and output[1, 1] == 32767
+    assert output[2, 0] == -32768 + 32512
+
+    samples = np.full((model.CHIRP_LENGTH, 2), 32767)
+    samples[0] = [-32768, -32768]
+    assert model.dc_remove(samples)[0, 0] == -32768
+
+
+def test_rotation_saturates_to_stage_width():
+    values = np.array([[32760, 32760], [-32760, -32760]])
+    assert model.rotate(values, 32, 16).tolist() == [[32767, 0], [-32768, 0]]
+    assert model.rotate(values, 32, 17).tolist() == [[46329, 0], [-46329, 0]]
+
+
+def test_radix2_stage1_rotation_saturates():
+    windowed = np.zeros((model.CHIRP_LENGTH, 2), dtype=np.int64)
+    windowed[32] = [32759, 32759]
+    windowed[160] = [-32760, -32760]
+    assert model.fft_error(windowed, 1) > model.error_bound(1)
+    assert model.fft_error(windowed, 4) <= model.error_bound(4)
+
+
+def test_output_saturates_to_16_bits():
+    entries = gen_vectors.chirps()
+    high = model.lane_chirp(entries[6][1], RECTANGULAR)
+    low = model.lane_chirp(entries[8][1], RECTANGULAR)
+    assert high[3, 0] == 32767
+    assert low[37, 0] == -32768
+
+
+# dc removal and window
+
+@pytest.mark.parametrize("total, mean", [(128, 1), (127, 0), (-128, 0), (-129, -1), (384, 2), (-384, -1)])
+def test_dc_removal_rounds_half_up(total, mean):
+    samples = np.zeros((model.CHIRP_LENGTH, 2), dtype=np.int64)
+    samples[0] = [total, -total]
+    assert model.chirp_mean(samples).tolist() == [mean, (-total + 128) >> 8]
+    assert model.dc_remove(samples)[5].tolist() == [-mean, -((-total + 128) >> 8)]
+
+
+def test_dc_mean_extremes():
+    assert model.chirp_mean(np.full((256, 2), 32767)).tolist() == [32767, 32767]
+    assert model.chirp_mean(np.full((256, 2), -32768)).tolist() == [-32768, -32768]
+
+
+def test_window_bounds():
+    extremes = np.tile([32767, -32768], (model.CHIRP_LENGTH, 1))
+    low = 0
+    high = 0
+    for coefficient in range(4096):
+        output = model.window(extremes, [coefficient] * model.KEPT_BINS)
+        low = min(low, output.min())
+        high = max(high, output.max())
+    assert (low, high) == (model.WINDOW_MIN, model.WINDOW_MAX)
+
+
+def test_window_uses_the_mirrored_half_table():
+    table = list(range(model.KEPT_BINS))
+    output = model.window(np.full((model.CHIRP_LENGTH, 2), 4096), table)
+    assert output[:, 0].tolist() == table + table[::-1]
+
+
+def test_window_table_words():
+    words = model.table_words(HANN)
+    assert len(words) == 64 and max(words) < 1 << 24
+    assert words[0] == HANN[0] | (HANN[1] << 12)
+    assert model.table_coefficients(words) == HANN
+    assert HANN[0] == 0 and HANN[127] == 4095 and HANN[64] == 2073
+
+
+def test_lane_chirp_is_pure_and_flush_is_zero():
+    samples = random_samples(4, -32768, 32767)
+    first = model.lane_chirp(samples, HANN)
+    model.lane_chirp(random_samples(5, -32768, 32767), HANN)
+    assert np.array_equal(first, model.lane_chirp(samples, HANN))
+    assert not model.lane_chirp(np.zeros((256, 2)), HANN).any()
+
+
+# corner turn
+
+def test_writer_words_follow_the_bank_word_layout():
+    samples = random_samples(6, -32768, 32767)
+    outputs = model.fft(model.window(model.dc_remove(samples), HANN))
+    bins = model.bins_from_positions(outputs)[:model.KEPT_BINS]
+    words = model.writer_words(outputs)
+    assert [group for group, _ in words] == [model.bitrev(j, 5) for j in range(model.GROUPS)]
+    for group, word in words:
+        assert word == model.pack_word(bins, group)
+        assert word & model.MASK32 == model.to_words(bins[group:group + 1])[0]
+        assert word >> 96 == model.to_words(bins[group + 96:group + 97])[0]
+
+
+def test_chirps_of_a_bin_are_in_eight_banks():
+    for tile in range(2):
+        for chan in range(model.CHANNELS):
+            for group in range(model.GROUPS):
+                places = [model.bank_address(tile, chan, slot, group) for slot in range(model.SLOTS)]
+                assert len({bank for bank, _ in places}) == model.BANKS
+                assert len({address for _, address in places}) == 1
+
+
+def test_bank_map_is_one_to_one():
+    places = {model.bank_address(tile, chan, slot, group)
+              for tile in range(2) for chan in range(4) for slot in range(8) for group in range(32)}
+    assert len(places) == model.BANKS * model.BANK_WORDS
+
+
+def test_doppler_vector_round_trip():
+    banks = model.new_banks()
+    chirp_bins = [random_samples(10 + slot, -32768, 32767)[:model.KEPT_BINS] for slot in range(model.SLOTS)]
+    for slot, bins in enumerate(chirp_bins):
+        model.write_chirp(banks, 1, 2, slot, bins)
+        model.write_chirp(banks, 0, 2, slot, -bins - 1)
+    for bin in range(model.KEPT_BINS):
+        vector = model.doppler_vector(banks, 1, 2, bin)
+        assert vector == [model.to_words(bins[bin:bin + 1])[0] for bins in chirp_bins]
+
+
+def test_sample_words_round_trip():
+    samples = np.array([[-32768, 32767], [1, -1], [0, 0]])
+    words = model.to_words(samples)
+    assert words == [0x7FFF8000, 0xFFFF0001, 0]
+    assert np.array_equal(model.from_words(words), samples)
+
+
+def test_response_beats():
+    vector = [0x11110000 + slot for slot in range(8)]
+    beats = model.response_beats(vector)
+    assert beats[1] == (0x11110003 << 32) | 0x11110002
+    assert model.response_data(vector) >> 224 == 0x11110007
+
+
+# vector files
+
+def test_committed_vectors_match_the_model():
+    assert gen_vectors.check(gen_vectors.VECTOR_DIRECTORY) == []
+
+
+def test_corrupted_vector_file_is_detected(tmp_path):
+    shutil.copytree(gen_vectors.VECTOR_DIRECTORY, tmp_path, dirs_exist_ok=True)
+    path = tmp_path / "chirps_out.hex"
+    lines = path.read_text().splitlines(keepends=True)
+    lines[300] = f"{int(lines[300], 16) ^ 1:08x}\n"
+    path.write_text("".join(lines))
+    assert gen_vectors.check(tmp_path) == ["chirps_out.hex"]
+    assert gen_vectors.main(["--check", "--directory", str(tmp_path)]) == 1
+
+
+def test_vector_files_have_the_contract_sizes():
+    files = gen_vectors.render()
+    sizes = {name: len(text.splitlines()) for name, text in files.items() if name.endswith(".hex")}
+    assert sizes["window.hex"] == 64 and sizes["window_alt.hex"] == 64
+    assert sizes["chirps_in.hex"] == 64 * 256
+    assert sizes["chirps_out.hex"] == sizes["chirps_out_alt.hex"] == 64 * 128
+    assert all(not text.startswith("/") for text in files.values())
+
+
+# lane behaviour
+
+@lru_cache(maxsize=None)
+def chirp_samples(slot, chan):
+    return model.tone(20000, 4 * slot + chan + 1)
+
+
+def period_chirps(missing=None):
+    return [(chan, chirp_samples(slot, chan), chan == model.CHANNELS - 1)
+            for slot in range(model.SLOTS) for chan in range(model.CHANNELS) if (slot, chan) != missing]
+
+
+def send_period(lane, missing=None):
+    for chan, samples, frame_end in period_chirps(missing):
+        lane.receive_chirp(chan, samples, frame_end)
+
+
+def test_complete_period_is_held_and_served():
+    lane = model.LaneModel()
+    send_period(lane)
+    assert lane.tiles == [model.HELD, model.FREE]
+    assert lane.tile_done == 1 and lane.error_status == 0
+
+    expected = [model.to_words(model.lane_chirp(chirp_samples(slot, 1), HANN)[17:18])[0] for slot in range(8)]
+    vector, error = lane.serve(0, 1, 17, last=False)
+    assert vector == expected and not error
+    assert lane.serve(0, 1, 17, last=True) == (expected, False)
+    assert lane.tiles == [model.FREE, model.FREE]
+
+
+def test_request_to_a_tile_not_held_is_an_error():
+    lane = model.LaneModel()
+    send_period(lane)
+    assert lane.serve(1, 0, 0, last=True) == ([0] * 8, True)
+    assert lane.tiles == [model.HELD, model.FREE]
+    assert lane.dma_errors == 1 and lane.error_status == model.DMA
+    assert lane.serve(0, 0, 0, last=True)[1] is False
+    assert lane.serve(0, 0, 0, last=False) == ([0] * 8, True)
+    assert lane.dma_errors == 2
+
+
+def test_overrun_drops_the_whole_period():
+    lane = model.LaneModel()
+    send_period(lane)
+    send_period(lane)
+    held = [row[:] for row in lane.banks]
+    chirps = period_chirps()
+    lane.receive_chirp(*chirps[0])
+    assert lane.lane_status() & 0x1F == 0b10011
+
+    lane.serve(0, 0, 0, last=True)
+    for chirp in chirps[1:]:
+        lane.receive_chirp(*chirp)
+    assert lane.banks == held
+    assert lane.dropped_tiles == 1 and lane.tile_done == 2
+    assert lane.tiles == [model.FREE, model.HELD]
+    assert lane.error_status == model.DROPPED
+
+    send_period(lane)
+    assert lane.tiles == [model.FREE, model.HELD] and lane.dropped_tiles == 2
+    lane.serve(1, 0, 0, last=True)
+    send_period(lane)
+    assert lane.tiles == [model.HELD, model.FREE] and lane.tile_done == 3
+
+
+def test_period_closes_at_the_first_chirp_of_a_later_period():
+    lane = model.LaneModel()
+    send_period(lane, missing=(7, 3))
+    assert lane.tiles == [model.FILLING, model.FREE]
+    lane.end_frame()
+    assert lane.tiles == [model.FILLING, model.FREE]
+    assert lane.framing_errors == 1
+    lane.receive_chirp(0, chirp_samples(0, 0))
+    assert lane.tiles == [model.FREE, model.FILLING]
+    assert lane.dropped_tiles == 1 and lane.tile_done == 0
+    assert lane.error_status == model.FRAMING | model.DROPPED
+
+
+def test_missing_channel_drops_the_period_at_its_close():
+    lane = model.LaneModel()
+    send_period(lane, missing=(7, 1))
+    assert lane.framing_errors == 1 and lane.dropped_tiles == 1
+    assert lane.tiles == [model.FREE, model.FREE]
+    lane.end_frame(inside_chirp=True)
+    assert lane.framing_errors == 3
+
+
+def test_duplicate_channel_marks_the_period_bad():
+    lane = model.LaneModel()
+    lane.receive_chirp(0, chirp_samples(0, 0))
+    send_period(lane)
+    assert lane.framing_errors == 1
+    assert lane.tile_done == 0 and lane.dropped_tiles == 1
+    assert lane.tiles == [model.FREE, model.FREE]
+
+
+def test_sample_framing_error_marks_the_period_bad():
+    lane = model.LaneModel()
+    chirps = period_chirps()
+    for chirp in chirps[:20]:
+        lane.receive_chirp(*chirp)
+    lane.framing_error()
+    for chirp in chirps[20:]:
+        lane.receive_chirp(*chirp)
+    assert lane.tile_done == 0 and lane.dropped_tiles == 1 and lane.framing_errors == 1
+    send_period(lane)
+    assert lane.tiles == [model.FREE, model.HELD] and lane.tile_done == 1
+
+
+def test_reset_frees_tiles_and_keeps_banks():
+    lane = model.LaneModel()
+    send_period(lane)
+    banks = [row[:] for row in lane.banks]
+    lane.reset()
+    assert lane.serve(0, 0, 5, last=False) == ([0] * 8, True)
+    assert lane.banks == banks and lane.frame_count == 0
+
+
+# top behaviour
+
+def test_request_queues_are_per_lane():
+    top = model.TopModel()
+    for tag in range(4):
+        assert top.request(0, 0, 0, tag, False, tag)
+    assert not top.request_ready(0)
+    assert not top.request(0, 0, 0, 4, False, 4)
+    assert top.request(1, 0, 0, 0, False, 9)
+    top.serve(0, count=1)
+    assert top.request_ready(0)
+
+
+def test_responses_keep_lane_order_and_merge_round_robin():
+    top = model.TopModel()
+    for tag in range(3):
+        top.request(2, 0, 0, 0, False, tag)
+        top.request(5, 1, 0, 0, False, 10 + tag)
+    top.serve_all()
+    responses = [top.response() for _ in range(6)]
+    assert [(r.lane, r.tag) for r in responses] == [(2, 0), (5, 10), (2, 1), (5, 11), (2, 2), (5, 12)]
+    assert all(r.error and r.data == 0 for r in responses)
+    assert top.response() is None
+    assert top.error_lanes == 0b100100 and top.irq_status == 2
+
+
+def test_release_applies_in_request_order():
+    top = model.TopModel()
+    send_period(top.lanes[3])
+    top.request(3, 0, 1, 4, True, 1)
+    top.request(3, 0, 1, 4, False, 2)
+    top.serve(3)
+    first = top.response()
+    second = top.response()
+    assert (first.tag, first.error) == (1, False)
+    assert (second.tag, second.error) == (2, True)
+
+
+def test_tile_count_needs_every_lane():
+    top = model.TopModel()
+    for lane in top.lanes[:7]:
+        lane.tile_done = 1
+    top.collect_events()
+    assert top.tile_count == 0
+    top.lanes[7].tile_done = 2
+    top.collect_events()
+    assert top.tile_count == 1 and top.irq_status == 1
+    assert top.tile_reports == [0] * 7 + [1]
