@@ -323,7 +323,9 @@ tile is free it becomes filling. If it is held, period P is dropped: no chirp of
 bit DROPPED is set and ``DROPPED_TILES`` counts one when the period closes. A period closes when the writer has
 written the last word of its slot-7 chirp that carries ``ing_frame_end``, or when the first chirp of a later period
 arrives at the writer, whichever is first. At close a filling tile becomes held and ``seq_tile_done`` pulses, if
-the period received all 32 chirps (eight frames of four channels) without a framing error. Otherwise it becomes
+the period closed on its slot-7 chirp carrying ``ing_frame_end`` and received all 32 chirps (eight frames of four
+channels) without a framing error. A period closed by a later period's chirp is always dropped, because a framing
+error on a stray sample may have ended it. Otherwise it becomes
 free again and is counted as dropped. A dropped period never raises ``seq_tile_done``.
 
 A DMA request names a tile, channel and bin, and reads the Doppler vector of that bin: eight samples, chirp n in

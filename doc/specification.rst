@@ -80,8 +80,8 @@ DC removal
 ~~~~~~~~~~
 
 The unit holds two chirp buffers. It writes chirp k into one while it reads chirp k-1 out of the other. Sample i
-of a chirp (0 to 255) is written at address i as ``{excise_flag, I, Q}`` in 34 bits: bits [15:0] I, bits [31:16]
-Q, bit 32 the interference flag (written as zero in the base revision) and bit 33 zero. While the chirp is written
+of a chirp (0 to 255) is written at address i in 34 bits: bits [15:0] I, bits [31:16] Q, bit 32 the interference
+flag (written as zero in the base revision) and bit 33 zero. While the chirp is written
 the unit sums I and Q in 24-bit accumulators. When the 256th sample is written the means are
 
     mean = (sum + 128) >>> 8
@@ -349,8 +349,33 @@ Fixed point
      - 16-bit, saturated
      -
 
-The SQNR figures that the model measures are listed in the model's output and in the run record of the first
-model run.
+The model (``python3 model/rfft_model.py``) measures the SQNR of the FFT against a double-precision FFT of the
+same window output divided by 256, over all 256 bins of 32 inputs of each kind, with the Hann-like table of the
+test vectors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FFT_MULTIPLIERS``
+     - Full-scale tone
+     - -20 dBFS tone
+     - Full-scale noise
+   * - 1
+     - 62.1 dB
+     - 42.7 dB
+     - 60.0 dB
+   * - 2
+     - 62.2 dB
+     - 42.8 dB
+     - 60.1 dB
+   * - 3
+     - 62.2 dB
+     - 42.9 dB
+     - 60.1 dB
+
+The halving in every stage sets the noise floor at the output's least significant bit, so the ratio falls one dB
+for each dB of input level. The rounding points differ between the values of ``FFT_MULTIPLIERS``, so each value
+has its own expected bins.
 
 Clocks
 ------
