@@ -1,0 +1,139 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+LANE_FILES ?= rtl/files_lane.f
+TOP_FILES ?= rtl/files_top.f
+
+LANE := build/rfft_lane
+TOP := build/rfft_top
+
+include tools/tools.mk
+
+.PHONY: synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top
+.PHONY: ci-flow equivalence-lane check-floorplan check-floorplan-selftest clean FORCE
+
+# Sources of a file list: every line but comments and +options.
+sources_of = $(shell sed -e 's://.*::' -e 's:#.*::' -e '/^[[:space:]]*+/d' $(1) 2>/dev/null)
+
+# A stage reruns when the hash of its inputs changes, whatever their dates: a stamp holds the hash
+# and is rewritten only when it differs.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(1)"; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+LAYOUT_COMMON := flow/common.tcl flow/scan.tcl
+
+# lane
+
+synth-lane: $(LANE)/synth.v
+floorplan-lane: $(LANE)/floorplan.odb
+place-lane: $(LANE)/place.odb
+
+$(LANE_FILES):
+	@echo "$@ is missing: the lane RTL lists its files there" >&2
+	@exit 1
+
+$(LANE)/synth.stamp: $(LANE_FILES) FORCE
+	$(call stamp,$(SYNTHESIS_VERSION),$(LANE_FILES) $(call sources_of,$(LANE_FILES)) tools/synth.tcl constraints/rfft_lane.sdc)
+
+$(LANE)/synth.v: $(LANE)/synth.stamp
+	$(call synthesize,rfft_lane,$(LANE_FILES),constraints/rfft_lane.sdc,$(LANE))
+
+$(LANE)/floorplan.stamp: $(LANE)/synth.v FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(filter-out FORCE,$^) $(LAYOUT_COMMON) constraints/rfft_lane.sdc \
+	  flow/rfft_lane/setup.tcl flow/rfft_lane/floorplan.tcl flow/rfft_lane/pdn.tcl)
+
+$(LANE)/floorplan.odb: $(LANE)/floorplan.stamp
+	$(call layout,$(LANE),flow/rfft_lane/floorplan.tcl,floorplan)
+
+$(LANE)/place.stamp: $(LANE)/floorplan.odb FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(filter-out FORCE,$^) $(LAYOUT_COMMON) constraints/rfft_lane.sdc \
+	  flow/rfft_lane/setup.tcl flow/rfft_lane/place.tcl)
+
+$(LANE)/place.odb: $(LANE)/place.stamp
+	$(call layout,$(LANE),flow/rfft_lane/place.tcl,place)
+
+# lane views for the top, from the latest lane stage
+LANE_VIEW_STAGE ?= place
+views-lane: $(LANE)/rfft_lane.lef
+
+$(LANE)/views.stamp: $(LANE)/$(LANE_VIEW_STAGE).odb FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LANE_VIEW_STAGE),$(filter-out FORCE,$^) $(LAYOUT_COMMON) \
+	  constraints/rfft_lane.sdc flow/rfft_lane/setup.tcl flow/rfft_lane/views.tcl)
+
+$(LANE)/rfft_lane.lef: $(LANE)/views.stamp
+	VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_CORNER=SS $(call layout,$(LANE),flow/rfft_lane/views.tcl,views_ss)
+	VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_CORNER=TT $(call layout,$(LANE),flow/rfft_lane/views.tcl,views_tt)
+	VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_CORNER=FF $(call layout,$(LANE),flow/rfft_lane/views.tcl,views_ff)
+
+# equivalence of the placed, scan-stitched lane with the RTL
+equivalence-lane: $(LANE)/equivalence.pass
+
+$(LANE)/equivalence.stamp: $(LANE)/place.odb FORCE
+	$(call stamp,$(EQUIVALENCE_VERSION) $(SYNTHESIS_VERSION),$(LANE)/place.v $(LANE_FILES) \
+	  $(call sources_of,$(LANE_FILES)) tools/equivalence.sh tools/drop_output_ports.py)
+
+$(LANE)/equivalence.pass: $(LANE)/equivalence.stamp
+	rm -f $@
+	$(call equivalence,rfft_lane,$(LANE_FILES),$(LANE)/place.v,$(LANE)/stages,$(LANE)/equivalence)
+	touch $@
+
+# top, with the lanes as hardened blocks
+
+export LANE_RESULTS_DIR := $(LANE)
+
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/floorplan.odb
+place-top: $(TOP)/place.odb
+
+$(TOP_FILES):
+	@echo "$@ is missing: the top RTL lists its files there" >&2
+	@exit 1
+
+$(TOP)/synth.stamp: $(TOP_FILES) $(LANE)/rfft_lane.lef FORCE
+	$(call stamp,$(SYNTHESIS_VERSION),$(TOP_FILES) $(call sources_of,$(TOP_FILES)) tools/synth.tcl \
+	  constraints/rfft_top.sdc $(LANE)/rfft_lane_ss.lib)
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call synthesize,rfft_top,$(TOP_FILES),constraints/rfft_top.sdc,$(TOP),rfft_lane $(LANE)/rfft_lane_ss.lib)
+
+$(TOP)/floorplan.stamp: $(TOP)/synth.v FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(filter-out FORCE,$^) $(LAYOUT_COMMON) constraints/rfft_top.sdc \
+	  $(LANE)/rfft_lane.lef $(LANE)/rfft_lane_ss.lib flow/rfft_top/setup.tcl flow/rfft_top/floorplan.tcl flow/rfft_top/pdn.tcl)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(call layout,$(TOP),flow/rfft_top/floorplan.tcl,floorplan)
+
+$(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(filter-out FORCE,$^) $(LAYOUT_COMMON) constraints/rfft_top.sdc \
+	  flow/rfft_top/setup.tcl flow/rfft_top/place.tcl)
+
+$(TOP)/place.odb: $(TOP)/place.stamp
+	$(call layout,$(TOP),flow/rfft_top/place.tcl,place)
+
+# CI subset: the lane through placement, held to the floorplan targets
+ci-flow: place-lane check-floorplan equivalence-lane
+
+check-floorplan: $(LANE)/place.odb
+	python3 checks/floorplan_check.py --def $(LANE)/place.def --settings flow/rfft_lane/setup.tcl
+
+# The bad case holds a bank turned the wrong way and an ingest pin on the east edge: the check must fail on both.
+check-floorplan-selftest:
+	@mkdir -p build/tests
+	@if python3 checks/floorplan_check.py --def tests/cases/floorplan_bad.def --settings flow/rfft_lane/setup.tcl \
+	    --utilization 0 100 > build/tests/floorplan_bad.txt; then \
+	  cat build/tests/floorplan_bad.txt; echo "floorplan check passed a bad placement" >&2; exit 1; \
+	fi
+	@cat build/tests/floorplan_bad.txt
+	@grep -q "MISS orientation: banks .* do not face each other" build/tests/floorplan_bad.txt
+	@grep -q "MISS pins: ing_valid (ingest) is on the east edge" build/tests/floorplan_bad.txt
+	@echo "floorplan check failed the bad placement on both faults, as it must"
+
+clean:
+	rm -rf $(LANE) $(TOP)
+
+FORCE:

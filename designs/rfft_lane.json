@@ -1,0 +1,75 @@
+{
+  "top": "rfft_lane",
+  "files": [
+    "rtl/rfft_lane_pkg.sv",
+    "rtl/rfft_twiddle_pkg.sv",
+    "rtl/rfft_clock_gate.sv",
+    "rtl/rfft_sram_256x34.sv",
+    "rtl/rfft_sram_64x28.sv",
+    "rtl/rfft_sram_64x64_1r1w.sv",
+    "rtl/rfft_sram_256x128.sv",
+    "rtl/rfft_dc_remove.sv",
+    "rtl/rfft_window.sv",
+    "rtl/rfft_fft_compress.sv",
+    "rtl/rfft_fft_rotate_round.sv",
+    "rtl/rfft_fft_rotate_quarter.sv",
+    "rtl/rfft_fft_rotate_constant.sv",
+    "rtl/rfft_fft_rotate_general.sv",
+    "rtl/rfft_fft_butterfly.sv",
+    "rtl/rfft_fft_delay_register.sv",
+    "rtl/rfft_fft_delay_memory.sv",
+    "rtl/rfft_fft.sv",
+    "rtl/rfft_ct_writer.sv",
+    "rtl/rfft_ct_banks.sv",
+    "rtl/rfft_ct_reader.sv",
+    "rtl/rfft_lane_regs.sv",
+    "rtl/rfft_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rfft_lane_tb",
+    "files": [
+      "tb/rfft_lane_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/vectors"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=stream"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rfft_model.py",
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram7_64x28",
+    "fakeregfile_64x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rfft_lane/setup.tcl",
+    "sdc": [
+      "constraints/rfft_lane.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,19 @@
+source flow/rfft_lane/setup.tcl
+
+# The views come from the latest stage that the make target names, one corner in each session, since a
+# session with several corners gives every view the slow clock-to-output.
+set stage $::env(VIEW_STAGE)
+read_db $results/$stage.odb
+set ::env(LANE_VIEWS) 1
+load_constraints $sdc
+if {$stage ne "place" && $stage ne "floorplan"} {
+  set ::clock_tree_built 1
+  load_constraints $sdc
+}
+estimate_parasitics -placement
+
+set name [string tolower $corner]
+write_timing_model -library_name rfft_lane_$name $results/rfft_lane_$name.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $results/rfft_lane.lef
+}
