@@ -1,0 +1,113 @@
+module rfft_ct_banks
+  import rfft_lane_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+
+  input  logic                                write_valid,
+  input  logic [2:0]                          write_bank,
+  input  logic [7:0]                          write_address,
+  input  logic [BANK_WIDTH-1:0]               write_data,
+
+  input  logic                                read_request,
+  input  logic [7:0]                          read_address,
+  output logic                                read_grant,
+
+  input  logic                                debug_request,
+  input  logic [2:0]                          debug_bank,
+  input  logic [7:0]                          debug_address,
+  output logic                                debug_grant,
+
+  output logic [BANKS-1:0][BANK_WIDTH-1:0]    bank_data,
+  output logic                                debug_valid,
+  output logic [BANK_WIDTH-1:0]               debug_data
+);
+
+  // grant: writer, then DMA reader (all banks), then debug (one bank)
+  assign read_grant = read_request & ~write_valid;
+  assign debug_grant = debug_request & ~write_valid & ~read_request;
+
+  // shared write data, loaded only for writer cycles
+  logic                  data_clk;
+  logic [BANK_WIDTH-1:0] bank_write_data;
+
+  rfft_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(write_valid | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    bank_write_data <= write_data;
+  end
+
+  // per-bank pin registers and macros
+  for (genvar k = 0; k < BANKS; k++) begin : bank
+    logic       write_hit;
+    logic       debug_hit;
+    logic       enable;
+    logic       write;
+    logic [7:0] address;
+
+    assign write_hit = write_valid & (write_bank == 3'(k));
+    assign debug_hit = debug_grant & (debug_bank == 3'(k));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        enable <= 1'b0;
+        write <= 1'b0;
+      end else begin
+        enable <= write_hit | read_grant | debug_hit;
+        write <= write_hit;
+      end
+    end
+
+    // the address follows the read request, not its grant, to keep the grant off this path; both pick the
+    // same word because a debug read is granted only in a cycle without a read request
+    always_ff @(posedge clk) begin
+      if (write_hit) begin
+        address <= write_address;
+      end else if (read_request) begin
+        address <= read_address;
+      end else begin
+        address <= debug_address;
+      end
+    end
+
+    rfft_sram_256x128 u_bank (
+      .clk(clk),
+      .enable(enable),
+      .write(write),
+      .address(address),
+      .write_data(bank_write_data),
+      .read_data(bank_data[k])
+    );
+  end
+
+  // debug read: bank word is out of the macro two cycles after the grant
+  logic       debug_issued;
+  logic [2:0] debug_issued_bank;
+  logic [2:0] debug_read_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      debug_issued <= 1'b0;
+      debug_valid <= 1'b0;
+    end else begin
+      debug_issued <= debug_grant;
+      debug_valid <= debug_issued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (debug_grant) begin
+      debug_issued_bank <= debug_bank;
+    end
+    debug_read_bank <= debug_issued_bank;
+  end
+
+  assign debug_data = bank_data[debug_read_bank];
+
+endmodule
