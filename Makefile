@@ -10,6 +10,7 @@ LANE := build/rfft_lane
 TOP := build/rfft_top
 
 include tools/tools.mk
+include mk/model.mk
 
 .PHONY: synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top
 .PHONY: ci-flow equivalence-lane check-floorplan check-floorplan-selftest clean FORCE

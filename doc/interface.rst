@@ -540,8 +540,9 @@ read from that cycle on. A DMA request to a tile after a core reset returns an e
 tiles are free.
 
 An AHB access to a core register while the core is in reset ends with a two-cycle ERROR response and has no
-effect. An access that was waiting for the core when ``rst_n`` fell also ends with ERROR and has no effect on the
-registers that exist after the reset.
+effect. An access that was waiting for the core when ``rst_n`` fell ends with ERROR and no effect if the core
+had not performed it, and with OKAY if the core performed it before its reset began (the reset then clears the
+register). An access ends with ERROR exactly when it has no effect.
 
 ``hresetn`` alone resets the AHB-Lite slave, the fabric side of the handshake and the interrupt outputs. It does
 not change any core register. An access in flight when ``hresetn`` falls is abandoned: a write may or may not

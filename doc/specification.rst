@@ -199,7 +199,7 @@ exponents, is a general twiddle.
    * - 3
      - 2
      - radix-2^2
-     - 2, 4, 6
+     - 2, 4 (stage 6's exponents are multiples of 16 and take a constant rotation)
 
 ``FFT_MULTIPLIERS`` is set in the lane package ``rfft_lane_pkg`` and never by an instance override. It changes the
 size of the FFT and its rounding points, never its throughput or latency at the ports. A constant rotation may be
@@ -303,12 +303,23 @@ steady. The fabric side completes the AHB transfer and drops the request, and th
 acknowledge. Both control signals pass two-stage synchronizers, and the data crosses held steady, qualified by
 them.
 
-Each reset is also synchronized into the other domain. The core side stays in reset until its synchronized
-request reads zero, so an access that the fabric has abandoned is never performed after a short core reset.
-After its own reset, the fabric side raises no request until its synchronized acknowledge reads zero, so a
-stale acknowledge never completes a new access. When the fabric side sees the core in reset, it ends the
-pending access with ERROR. The core side performs an access only while the fabric is out of reset. The
-protocol models of the section Protocol models check these rules.
+Each reset is also synchronized into the other domain. The rules are these, and the protocol models (the
+document Protocol models) check them:
+
+- The core side answers every request that its synchronizer shows. Out of reset it performs the access and
+  answers OKAY. In reset it answers ERROR and does not perform the access. Its acknowledge and answer registers
+  and the synchronizers are not cleared by ``rst_n``.
+- Once the fabric side has raised a request, only the core's answer ends it. The fabric's view of the core
+  reset turns away only a transfer that has not raised a request yet, with ERROR.
+- The core side stays in reset until its synchronized request reads zero, so an abandoned access is never
+  performed after a short core reset.
+- After its own reset, the fabric side raises no request until its synchronized acknowledge has read zero on
+  four consecutive ``hclk`` cycles, so a stale acknowledge never completes a new access.
+- The core side performs an access only while its synchronized ``hresetn`` is high.
+
+Ending a waiting access with ERROR on the fabric's view of the core reset alone is not safe: after a
+two-cycle ``rst_n`` pulse the core can perform the write just before that view changes, and the write lands
+although the access ends with ERROR. The model found this case, and the first rule above replaces that one.
 
 Minimum reset pulse widths are two cycles of the reset's own clock.
 

@@ -6,7 +6,7 @@ module rfft_ct_banks
   input  logic                                scan_en,
 
   input  logic                                write_valid,
-  input  logic [2:0]                          write_bank,
+  input  logic [7:0]                          write_select,
   input  logic [7:0]                          write_address,
   input  logic [BANK_WIDTH-1:0]               write_data,
 
@@ -51,7 +51,7 @@ module rfft_ct_banks
     logic       write;
     logic [7:0] address;
 
-    assign write_hit = write_valid & (write_bank == 3'(k));
+    assign write_hit = write_select[k];
     assign debug_hit = debug_grant & (debug_bank == 3'(k));
 
     always_ff @(posedge clk) begin

@@ -11,7 +11,7 @@ module rfft_ct_writer
   input  frame_meta_t  in_meta,
 
   output logic         write_valid,
-  output logic [2:0]   write_bank,
+  output logic [7:0]   write_select,
   output logic [7:0]   write_address,
   output logic [127:0] write_data,
 
@@ -238,19 +238,26 @@ module rfft_ct_writer
   end
 
   // word write to bank (slot + b) mod 8 at {tile, chan, b}
+  logic [2:0] bank;
+
+  assign bank = frame.slot + group[2:0];
+
+  // The bank select leaves one-hot, so each bank's pin registers take a single bit from here and no
+  // decoder sits at the far end of the 130 um bank row.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
+      write_select <= '0;
       chirp_end <= 1'b0;
     end else begin
       write_valid <= word_end & frame_write;
+      write_select <= (word_end & frame_write) ? 8'(1 << bank) : 8'd0;
       chirp_end <= word_end & frame_member & (position[7:3] == 5'd31);
     end
   end
 
   always_ff @(posedge clk) begin
     if (word_end) begin
-      write_bank <= frame.slot + group[2:0];
       write_address <= {frame.period[0], frame.chan, group};
     end
   end

@@ -167,7 +167,7 @@ module rfft_lane
 
   // corner turn
   logic                             write_valid;
-  logic [2:0]                       write_bank;
+  logic [7:0]                       write_select;
   logic [7:0]                       write_address;
   logic [BANK_WIDTH-1:0]            write_data;
   logic                             release_valid;
@@ -187,7 +187,7 @@ module rfft_lane
     .in_data(fft_data),
     .in_meta(fft_meta),
     .write_valid(write_valid),
-    .write_bank(write_bank),
+    .write_select(write_select),
     .write_address(write_address),
     .write_data(write_data),
     .release_valid(release_valid),
@@ -215,7 +215,7 @@ module rfft_lane
     .rst_n(reset_n),
     .scan_en(scan_en),
     .write_valid(write_valid),
-    .write_bank(write_bank),
+    .write_select(write_select),
     .write_address(write_address),
     .write_data(write_data),
     .read_request(read_request),
