@@ -229,17 +229,22 @@ Bank arbitration
 
 Each cycle, the arbiter grants the banks to the writer (one bank), else to the DMA reader (all eight banks at one
 address), else to a debug read (one bank). The grant and the skewed bank select take one cycle and drive the
-eight banks' address, data and enable pins from registers, so the macros' input registers capture them in the
-next cycle. The writer writes one bank in one cycle of eight, so the DMA reader waits at most one cycle for it.
+banks' pins from registers: one shared address and write-data register for all eight banks, since only one
+requester has the banks in a cycle, and an enable register at each bank. Every signal that crosses the 134 um
+bank row leaves a register and passes at most two gates, so the writer's bank select and the debug bank select
+arrive one-hot. The writer writes one bank in one cycle of eight, so the DMA reader waits at most one cycle for
+it.
 
 DMA reader
 ~~~~~~~~~~
 
 A request for tile t, channel c and bin r reads address ``{t, c, b}`` of all eight banks, with ``b = r mod 32``
 and ``g = r / 32``. It takes bits ``[32g+31:32g]`` of every bank and rotates the eight samples by b, so that chirp
-n's sample is the one from bank ``(n + b) mod 8``. The planned pipeline is: request register, grant and skewed
-select, macro read, per-bank sample select, rotate, output register. That is five cycles to the first beat and
-leaves one in reserve against the six-cycle limit. Beats 0 to 3 carry chirps 0 and 1, 2 and 3, 4 and 5, and 6 and
+n's sample is the one from bank ``(n + b) mod 8``. The pipeline is: request register, issue register, grant and skewed
+select (the banks' pin registers), macro read, per-bank sample select, rotate, output register. That is six
+cycles to the first beat, the limit. The issue register was added to the planned five stages because the
+choice of the queue head and its held check could not also drive the 134 um bank row in one cycle (run record
+of the first placement). A request is judged held or not when it enters the issue register, in request order. Beats 0 to 3 carry chirps 0 and 1, 2 and 3, 4 and 5, and 6 and
 7. A request to a tile that is not held passes through the same pipeline without reading the banks and returns
 zero data with the error flag.
 

@@ -15,7 +15,7 @@ module rfft_ct_banks
   output logic                                read_grant,
 
   input  logic                                debug_request,
-  input  logic [2:0]                          debug_bank,
+  input  logic [BANKS-1:0]                    debug_select,
   input  logic [7:0]                          debug_address,
   output logic                                debug_grant,
 
@@ -25,6 +25,8 @@ module rfft_ct_banks
 );
 
   // grant: writer, then DMA reader (all banks), then debug (one bank)
+  // Every request arrives from a register, with its bank already decoded, so each pin register below sees at
+  // most two gates after a register, whichever bank of the row it stands by.
   assign read_grant = read_request & ~write_valid;
   assign debug_grant = debug_request & ~write_valid & ~read_request;
 
@@ -43,16 +45,30 @@ module rfft_ct_banks
     bank_write_data <= write_data;
   end
 
+  // shared address, because a cycle gives the banks to one requester only
+  // The address follows the read request, not its grant, to keep the grant off this path. A debug read is
+  // granted only in a cycle without a write or a read request, so the address always matches the grant.
+  logic [7:0] bank_address;
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      bank_address <= write_address;
+    end else if (read_request) begin
+      bank_address <= read_address;
+    end else begin
+      bank_address <= debug_address;
+    end
+  end
+
   // per-bank pin registers and macros
   for (genvar k = 0; k < BANKS; k++) begin : bank
     logic       write_hit;
     logic       debug_hit;
     logic       enable;
     logic       write;
-    logic [7:0] address;
 
     assign write_hit = write_select[k];
-    assign debug_hit = debug_grant & (debug_bank == 3'(k));
+    assign debug_hit = debug_select[k] & ~write_valid & ~read_request;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -64,32 +80,20 @@ module rfft_ct_banks
       end
     end
 
-    // the address follows the read request, not its grant, to keep the grant off this path; both pick the
-    // same word because a debug read is granted only in a cycle without a read request
-    always_ff @(posedge clk) begin
-      if (write_hit) begin
-        address <= write_address;
-      end else if (read_request) begin
-        address <= read_address;
-      end else begin
-        address <= debug_address;
-      end
-    end
-
     rfft_sram_256x128 u_bank (
       .clk(clk),
       .enable(enable),
       .write(write),
-      .address(address),
+      .address(bank_address),
       .write_data(bank_write_data),
       .read_data(bank_data[k])
     );
   end
 
   // debug read: bank word is out of the macro two cycles after the grant
-  logic       debug_issued;
-  logic [2:0] debug_issued_bank;
-  logic [2:0] debug_read_bank;
+  logic                 debug_issued;
+  logic [BANKS-1:0]     debug_issued_select;
+  logic [BANKS-1:0]     debug_read_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,11 +107,16 @@ module rfft_ct_banks
 
   always_ff @(posedge clk) begin
     if (debug_grant) begin
-      debug_issued_bank <= debug_bank;
+      debug_issued_select <= debug_select;
     end
-    debug_read_bank <= debug_issued_bank;
+    debug_read_select <= debug_issued_select;
   end
 
-  assign debug_data = bank_data[debug_read_bank];
+  always_comb begin
+    debug_data = '0;
+    for (int k = 0; k < BANKS; k++) begin
+      debug_data |= {BANK_WIDTH{debug_read_select[k]}} & bank_data[k];
+    end
+  end
 
 endmodule

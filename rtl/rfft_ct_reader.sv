@@ -41,7 +41,8 @@ module rfft_ct_reader
   } request_t;
 
   // request queue, bypassed when empty
-  // every request is written at the tail, also one that issues at once, which keeps the grant out of the entry enables
+  // every request is written at the tail, also one that moves on at once, which keeps the issue decision
+  // out of the entry enables
   request_t   queue [QUEUE_DEPTH];
   logic [1:0] queue_write;
   logic [1:0] queue_read;
@@ -49,40 +50,52 @@ module rfft_ct_reader
   logic [2:0] queue_count_next;
   logic       queue_empty;
   request_t   incoming;
+  request_t   queued;
   request_t   head;
   logic       head_valid;
 
   assign incoming = '{tile: request_tile, chan: request_chan, bin: request_bin, last: request_last};
+  assign queued = queue[queue_read];
   assign head_valid = ~queue_empty | request_valid;
   assign head = queue_empty ? incoming : queued;
 
-  // issue: a held tile needs the banks, a request to any other tile only a vector slot
+  // held check of both head candidates, picked by the queue state
   logic [1:0] releasing;
   logic [1:0] tile_ready;
-  logic [2:0] reserved;
-  logic       vector_sent;
-  logic       slot_free;
+  logic       queued_ready;
+  logic       incoming_ready;
   logic       held_ok;
-  logic       issue;
 
-  // held check of both head candidates, picked by the queue state
-  request_t queued;
-  logic     queued_ready;
-  logic     incoming_ready;
-
-  assign queued = queue[queue_read];
   assign tile_ready = tile_held & ~releasing;
   assign queued_ready = tile_ready[queued.tile];
   assign incoming_ready = tile_ready[request_tile];
   assign held_ok = queue_empty ? incoming_ready : queued_ready;
 
+  // issue register: the head request waits here for its bank cycle, so the banks see only registers
+  logic       issue_valid;
+  logic       issue_read;
+  logic       issue_last;
+  logic       issue_tile;
+  logic [1:0] issue_field;
+  logic [2:0] issue_rotate;
+  logic [7:0] issue_address;
+  logic       issue_free;
+  logic       issue_load;
+  logic [2:0] reserved;
+  logic       vector_sent;
+  logic       slot_free;
+
   // reserved never exceeds VECTORS (4), so bit 2 alone marks every slot taken
   assign slot_free = ~reserved[2] | vector_sent;
-  assign read_request = slot_free & (queue_empty ? request_valid & incoming_ready : queued_ready);
-  assign read_address = {head.tile, head.chan, head.bin[4:0]};
-  assign issue = head_valid & slot_free & (~held_ok | read_grant);
 
-  assign queue_count_next = queue_count + 3'(request_valid) - 3'(issue);
+  // a read leaves the issue register on its grant, a request to a tile that is not held at once
+  assign issue_free = ~issue_valid | ~issue_read | read_grant;
+  assign issue_load = head_valid & slot_free & issue_free;
+
+  assign read_request = issue_read;
+  assign read_address = issue_address;
+
+  assign queue_count_next = queue_count + 3'(request_valid) - 3'(issue_load);
 
   // credit: requests sent before the ready drop is seen still need a free entry
   assign request_ready = (3'(QUEUE_DEPTH) - queue_count_next) >= 3'(CREDIT_ROUND_TRIP);
@@ -97,7 +110,7 @@ module rfft_ct_reader
       if (request_valid) begin
         queue_write <= queue_write + 2'd1;
       end
-      if (issue) begin
+      if (issue_load) begin
         queue_read <= queue_read + 2'd1;
       end
       queue_count <= queue_count_next;
@@ -111,6 +124,26 @@ module rfft_ct_reader
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      issue_read <= 1'b0;
+    end else if (issue_free) begin
+      issue_valid <= issue_load;
+      issue_read <= issue_load & held_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_load) begin
+      issue_last <= head.last;
+      issue_tile <= head.tile;
+      issue_field <= head.bin[6:5];
+      issue_rotate <= head.bin[2:0];
+      issue_address <= {head.tile, head.chan, head.bin[4:0]};
+    end
+  end
+
   // a last request makes its tile look free at once, and frees it after the bank read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,13 +151,13 @@ module rfft_ct_reader
       dma_error <= 1'b0;
     end else begin
       for (int t = 0; t < 2; t++) begin
-        if (issue & held_ok & head.last & (head.tile == 1'(t))) begin
+        if (issue_load & held_ok & head.last & (head.tile == 1'(t))) begin
           releasing[t] <= 1'b1;
         end else if (release_valid & (release_tile == 1'(t))) begin
           releasing[t] <= 1'b0;
         end
       end
-      dma_error <= issue & ~held_ok;
+      dma_error <= issue_load & ~held_ok;
     end
   end
 
@@ -153,18 +186,18 @@ module rfft_ct_reader
       macro_valid <= 1'b0;
       select_valid <= 1'b0;
     end else begin
-      grant_valid <= issue;
+      grant_valid <= issue_valid & issue_free;
       macro_valid <= grant_valid;
       select_valid <= macro_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    grant_error <= ~held_ok;
-    grant_last <= head.last;
-    grant_tile <= head.tile;
-    grant_field <= head.bin[6:5];
-    grant_rotate <= head.bin[2:0];
+    grant_error <= ~issue_read;
+    grant_last <= issue_last;
+    grant_tile <= issue_tile;
+    grant_field <= issue_field;
+    grant_rotate <= issue_rotate;
     macro_error <= grant_error;
     macro_last <= grant_last;
     macro_tile <= grant_tile;
@@ -266,7 +299,7 @@ module rfft_ct_reader
         buffer_read <= buffer_read + 2'd1;
       end
       buffered <= buffered + 3'(select_valid) - 3'(vector_sent);
-      reserved <= reserved + 3'(issue) - 3'(vector_sent);
+      reserved <= reserved + 3'(issue_load) - 3'(vector_sent);
     end
   end
 

@@ -203,7 +203,7 @@ module rfft_lane
   logic [7:0]                       read_address;
   logic                             read_grant;
   logic                             debug_request;
-  logic [2:0]                       debug_bank;
+  logic [BANKS-1:0]                 debug_select;
   logic [7:0]                       debug_address;
   logic                             debug_grant;
   logic [BANKS-1:0][BANK_WIDTH-1:0] bank_data;
@@ -222,7 +222,7 @@ module rfft_lane
     .read_address(read_address),
     .read_grant(read_grant),
     .debug_request(debug_request),
-    .debug_bank(debug_bank),
+    .debug_select(debug_select),
     .debug_address(debug_address),
     .debug_grant(debug_grant),
     .bank_data(bank_data),
@@ -284,7 +284,7 @@ module rfft_lane
     .table_done(table_done),
     .table_read_data(table_read_data),
     .debug_request(debug_request),
-    .debug_bank(debug_bank),
+    .debug_select(debug_select),
     .debug_address(debug_address),
     .debug_grant(debug_grant),
     .debug_valid(debug_valid),

@@ -20,7 +20,7 @@ module rfft_lane_regs
   input  logic [23:0]           table_read_data,
 
   output logic                  debug_request,
-  output logic [2:0]            debug_bank,
+  output logic [BANKS-1:0]      debug_select,
   output logic [7:0]            debug_address,
   input  logic                  debug_grant,
   input  logic                  debug_valid,
@@ -134,7 +134,7 @@ module rfft_lane_regs
   assign table_address = access_word;
   assign table_write_data = access_data[23:0];
 
-  // debug read of one bank word
+  // debug read of one bank word, with its bank held one-hot for the pin registers of the bank row
   logic [10:0]           debug_location;
   logic                  debug_pending;
   logic                  debug_clk;
@@ -144,18 +144,20 @@ module rfft_lane_regs
     if (!rst_n) begin
       debug_location <= 11'd0;
       debug_pending <= 1'b0;
+      debug_select <= '0;
     end else begin
       if (debug_write) begin
         debug_location <= access_data[10:0];
         debug_pending <= 1'b1;
+        debug_select <= BANKS'(1) << access_data[10:8];
       end else if (debug_grant) begin
         debug_pending <= 1'b0;
+        debug_select <= '0;
       end
     end
   end
 
   assign debug_request = debug_pending;
-  assign debug_bank = debug_location[10:8];
   assign debug_address = debug_location[7:0];
 
   rfft_clock_gate u_debug_gate (
