@@ -138,3 +138,14 @@ clean:
 	rm -rf $(LANE) $(TOP)
 
 FORCE:
+
+# the README's test command
+.PHONY: ci pictures
+ci:
+	bash checks/ci.sh
+
+# layout pictures for the README
+pictures: $(LANE)/place.def
+	mkdir -p doc/pictures build/pictures
+	cd build/pictures && PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CURDIR)/$(LANE)/place.def PNG=$(CURDIR)/doc/pictures/rfft_lane_placed.png \
+	  RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen openroad -exit $(CURDIR)/flow/picture.tcl > lane.log 2>&1
