@@ -35,9 +35,9 @@ so.
        lanes drained in turn take 16,384 against a tile period of 8,192. A shared request ready lets one busy
        lane block the rest.
      - Serious
-     - Per-lane request queues in the read merge. ``noc_req_ready`` depends only on the addressed lane. The
-       interface binds the DMA to interleave lanes (at most four requests in a row to one lane, at least three
-       lanes busy).
+     - Per-lane request queues in the read merge, and a registered ``noc_req_ready`` that holds back a request
+       to a free lane for at most one cycle (see DR-16). The interface binds the DMA to interleave lanes (at most
+       four requests in a row to one lane, at least three lanes busy).
      - ``+test=workload`` with the worst allowed request order: ``FIGURE samples_per_kcycle`` 1000, no chirp
        dropped.
    * - DR-04
@@ -126,3 +126,14 @@ so.
      - Placed cells are counted after the first placement, and again after clock tree and hold repair.
        ``FFT_MULTIPLIERS`` changes only with a written reason.
      - Cell counts in the run record of the first placement.
+   * - DR-16
+     - A ``noc_req_ready`` that follows ``noc_req_lane`` through a mux of room flags is a path from input port to
+       output port with 1000 - 450 - 450 - 30 = 70 ps for the port buffers, the mux and the wires. Synthesis
+       missed it by 50 ps and placement by 54 ps.
+     - Serious
+     - ``noc_req_ready`` is a register: after a waiting cycle it follows the waiting request's lane, after a
+       transfer or an idle cycle it needs room in every lane. A busy lane holds back others for one cycle at
+       most, and the port paths become register paths. Found in the first synthesis of the top, after the
+       review.
+     - ``+test=workload`` (figure 1000 with the worst allowed order) and ``+test=backpressure``; placed top
+       timing in the run table.

@@ -342,10 +342,11 @@ Network-on-chip ports
 ---------------------
 
 ``noc_req_valid`` and ``noc_req_ready`` form a valid/ready handshake: a request transfers in a cycle in which both
-are high. The requester holds the request and its fields steady until it transfers. ``noc_req_ready`` depends only
-on the request queue of the lane that ``noc_req_lane`` names: it is high when that queue has room, so a busy lane
-never blocks requests to the others. Each lane has a queue of four requests in the read merge. ``noc_req_ready``
-is low while the core is in reset.
+are high. The requester holds the request and its fields steady until it transfers. Each lane has a queue of four
+requests in the read merge. ``noc_req_ready`` is a register. In the cycle after a request waited (valid and not
+ready), it is high when the queue of the waiting request's lane has room. In the cycle after a transfer or an idle
+cycle, it is high when every lane's queue has room. A busy lane therefore never holds back a request to another
+lane for more than one cycle. ``noc_req_ready`` is low while the core is in reset.
 
 Each response is one word: the Doppler vector, the lane and tag of its request, and the error flag. Responses of
 one lane leave in the order of its requests. The order between lanes is free. The read merge serves the lanes
@@ -534,8 +535,8 @@ Resets
 ``rst_n`` alone resets every register of the core domain: all lanes, the ingest registers, the read merge and
 its queues, the sequencer and the top's core registers. It does not reset the AHB-Lite slave, and it does not
 clear the window table or the corner-turn banks. Requests queued and responses in flight are discarded. The
-core stays in reset for two cycles after ``rst_n`` is sampled high, and longer while an access from the fabric is
-still requested. ``noc_req_ready`` rises in the first cycle in which the core is out of reset; ingest samples are
+core logic leaves reset at the sixth rising edge of ``clk`` at which ``rst_n`` is high, or later while an access
+from the fabric is still requested. ``noc_req_ready`` rises in the first cycle in which the core is out of reset; ingest samples are
 read from that cycle on. A DMA request to a tile after a core reset returns an error response, because both
 tiles are free.
 

@@ -1,0 +1,20 @@
+module rfft_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  // no reset, so the synchronizer can stand behind either domain's reset
+  logic [WIDTH-1:0] first_stage;
+  logic [WIDTH-1:0] second_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= data_in;
+    second_stage <= first_stage;
+  end
+
+  assign data_out = second_stage;
+
+endmodule
