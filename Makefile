@@ -145,7 +145,9 @@ ci:
 	bash checks/ci.sh
 
 # layout pictures for the README
-pictures: $(LANE)/place.def
+pictures: $(LANE)/place.def $(TOP)/place.def
 	mkdir -p doc/pictures build/pictures
 	cd build/pictures && PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CURDIR)/$(LANE)/place.def PNG=$(CURDIR)/doc/pictures/rfft_lane_placed.png \
 	  RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen openroad -exit $(CURDIR)/flow/picture.tcl > lane.log 2>&1
+	cd build/pictures && PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CURDIR)/$(TOP)/place.def PNG=$(CURDIR)/doc/pictures/rfft_top_placed.png \
+	  EXTRA_LEF=$(CURDIR)/$(LANE)/rfft_lane.lef RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen openroad -exit $(CURDIR)/flow/picture.tcl > top.log 2>&1

@@ -1,0 +1,105 @@
+{
+  "top": "rfft_top",
+  "files": [
+    "rtl/rfft_lane_pkg.sv",
+    "rtl/rfft_twiddle_pkg.sv",
+    "rtl/rfft_clock_gate.sv",
+    "rtl/rfft_sram_256x34.sv",
+    "rtl/rfft_sram_64x28.sv",
+    "rtl/rfft_sram_64x64_1r1w.sv",
+    "rtl/rfft_sram_256x128.sv",
+    "rtl/rfft_dc_remove.sv",
+    "rtl/rfft_window.sv",
+    "rtl/rfft_fft_compress.sv",
+    "rtl/rfft_fft_rotate_round.sv",
+    "rtl/rfft_fft_rotate_quarter.sv",
+    "rtl/rfft_fft_rotate_constant.sv",
+    "rtl/rfft_fft_rotate_general.sv",
+    "rtl/rfft_fft_butterfly.sv",
+    "rtl/rfft_fft_delay_register.sv",
+    "rtl/rfft_fft_delay_memory.sv",
+    "rtl/rfft_fft.sv",
+    "rtl/rfft_ct_writer.sv",
+    "rtl/rfft_ct_banks.sv",
+    "rtl/rfft_ct_reader.sv",
+    "rtl/rfft_lane_regs.sv",
+    "rtl/rfft_lane.sv",
+    "rtl/rfft_sync.sv",
+    "rtl/rfft_reset_sync.sv",
+    "rtl/rfft_ahb_slave.sv",
+    "rtl/rfft_regs.sv",
+    "rtl/rfft_top_counter.sv",
+    "rtl/rfft_sequencer.sv",
+    "rtl/rfft_ingest.sv",
+    "rtl/rfft_top_read_port.sv",
+    "rtl/rfft_read_merge.sv",
+    "rtl/rfft_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rfft_top_tb",
+    "files": [
+      "tb/rfft_tb_pkg.sv",
+      "tb/rfft_tb_ahb.sv",
+      "tb/rfft_tb_ingest.sv",
+      "tb/rfft_tb_dma.sv",
+      "tb/rfft_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/vectors"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rfft_model.py",
+  "macros": [
+    "rfft_lane",
+    "fakeram7_256x34",
+    "fakeram7_64x28",
+    "fakeregfile_64x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rfft_top/setup.tcl",
+    "sdc": [
+      "constraints/rfft_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,72 @@
+include = "signoff/rfft_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rfft_top/synth.v"
+def = "build/rfft_top/place.def"
+gds = "build/rfft_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rfft_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rfft_top.sdc"]
+
+# scan ports: held in func, timed at the 10 ns scan clock in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[macro]]
+name = "rfft_lane"
+lef = "build/rfft_lane/rfft_lane.lef"
+lib = { slow = "build/rfft_lane/rfft_lane_ss.lib", typical = "build/rfft_lane/rfft_lane_tt.lib", fast = "build/rfft_lane/rfft_lane_ff.lib" }
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram7_256x34 = 1.5
+macro_mw.fakeregfile_64x64 = 2.0
+macro_mw.fakeram7_64x28 = 0.5

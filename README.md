@@ -1,0 +1,48 @@
+Kolguyev-RFFT
+=============
+
+Kolguyev-RFFT is the range-FFT and corner-turn subsystem of an imaging radar processor, in ASAP7 at 1.0 GHz
+(SS, 0.63 V, 100 C). Eight identical lanes each take four receive channels of complex baseband at one sample
+per cycle, remove each chirp's mean, apply a window, run a 256-point radix-2^4 single-delay-feedback FFT and
+store range bins 0 to 127 in a skewed eight-bank corner-turn memory. The top holds the AHB-Lite registers, the
+chirp sequencer, ingest distribution and the merge of the eight lanes' Doppler-vector reads onto one 256-bit
+network-on-chip stream.
+
+![Placed lane](doc/pictures/rfft_lane_placed.png)
+
+The placed lane (run bank-row-2, commit adf8cfa): eight 256x128 banks along the north edge as mirrored pairs,
+the chirp buffers, delay memories and window table in the west, logic in the west part and the band under the
+banks.
+
+Status
+------
+
+This is the trial netlist: specification, reference model, protocol models, full RTL of both levels, benches,
+constraints and the flow through placement. Nothing is signed off yet. Clock trees, routing, GDS and the whole
+sign-off come next.
+
+TARGETS
+
+Documents
+---------
+
+- `doc/specification.rst`: function, arithmetic, memory map, clocks, resets, floorplan and budgets.
+- `doc/interface.rst`: ports, registers and the outcome of every conflict, for verification.
+- `doc/design_review.rst`: the review's findings and the run or test covering each.
+- `doc/protocol_models.rst`: the Murphi models of tile ownership and the register handshake.
+- `runs/README.rst`: the run table and the records of runs that decided something.
+- `tools/README.rst`: the synthesis, layout, simulation and equivalence tools, their versions and the step
+  each runs.
+
+Use
+---
+
+Required tools: the installed `signoff` command (the project's sign-off), the four tools of `tools/README.rst`,
+OpenROAD, Verilator, Python 3 with NumPy, and rumur for `make model`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command. Model tests, generated-file checks, the floorplan check's self-test, `signoff run --only lock,design,bench,mutants` on both levels, the lane through placement with the floorplan check and equivalence with the RTL, `signoff run --early` on the placed lane and the synthesized top. Ends with a count of passed and failed steps. |
+| `make place-lane`, `make place-top` | Synthesis, floorplan and placement of each level, with a database after each stage. |
+| `make model` | The protocol models (about 75 s, not in CI). |
+| `make pictures` | The layout picture above. |
