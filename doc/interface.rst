@@ -343,10 +343,23 @@ Network-on-chip ports
 
 ``noc_req_valid`` and ``noc_req_ready`` form a valid/ready handshake: a request transfers in a cycle in which both
 are high. The requester holds the request and its fields steady until it transfers. Each lane has a queue of four
-requests in the read merge. ``noc_req_ready`` is a register. In the cycle after a request waited (valid and not
-ready), it is high when the queue of the waiting request's lane has room. In the cycle after a transfer or an idle
-cycle, it is high when every lane's queue has room. A busy lane therefore never holds back a request to another
-lane for more than one cycle. ``noc_req_ready`` is low while the core is in reset.
+requests in the read merge, which frees an entry when it forwards the request to its lane. ``noc_req_ready`` is
+a register, so its value in a cycle follows from the cycle before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Previous cycle
+     - ``noc_req_ready`` is high when
+   * - Request waited (``noc_req_valid`` high, ``noc_req_ready`` low)
+     - the waiting request's lane has room in its queue
+   * - Request transferred, or ``noc_req_valid`` low
+     - every lane has room in its queue
+   * - Core in reset, or entering reset
+     - never
+
+While a lane's queue is full, a request to another lane therefore waits one cycle, and a request to the full
+lane waits until the lane forwards one (at most four cycles while its responses drain).
 
 Each response is one word: the Doppler vector, the lane and tag of its request, and the error flag. Responses of
 one lane leave in the order of its requests. The order between lanes is free. The read merge serves the lanes
@@ -355,9 +368,11 @@ until it transfers. ``noc_rsp_ready`` may stay low for any time without loss.
 
 Request order that sustains full rate. One lane returns at most one vector every four cycles, and one lane's tile
 holds 512 vectors, so draining one lane's tile takes at least 2,048 cycles against a tile period of 8,192 cycles
-at full ingest rate. The DMA must request from at least three lanes at a time, with at most four requests in a
-row to one lane, and must release each lane's tile (the request marked last) before that lane's next period
-starts. The worst order that these rules allow is: three lanes at a time, four requests to each in turn, and
+at full ingest rate, and the eight lanes together need 0.5 vectors a cycle. The DMA must send at most four
+requests in a row to one lane and at most four of any twelve consecutive requests to one lane, so that at least
+three lanes are busy, and must release each lane's tile (the request marked last) before that lane's next period
+starts. Without the limit of four in twelve, an order such as two requests to one lane and one to each of two
+others keeps two lanes busy at most half the time and falls to 0.5 vectors a cycle, with no margin. The worst order that these rules allow is: three lanes at a time, four requests to each in turn, and
 the release as the last request of each lane's tile. With that order and ``noc_rsp_ready`` always high, every tile
 is drained and released within one tile period, and no chirp is dropped.
 
