@@ -37,7 +37,8 @@ so.
      - Serious
      - Per-lane request queues in the read merge, and a registered ``noc_req_ready`` that holds back a request
        to a free lane for at most one cycle (see DR-16). The interface binds the DMA to interleave lanes (at most
-       four requests in a row to one lane, at least three lanes busy).
+       four requests in a row to one lane and at most four of any twelve, so at least three lanes are busy; see
+       DR-17).
      - ``+test=workload`` with the worst allowed request order: ``FIGURE samples_per_kcycle`` 1000, no chirp
        dropped.
    * - DR-04
@@ -137,3 +138,20 @@ so.
        review.
      - ``+test=workload`` (figure 1000 with the worst allowed order) and ``+test=backpressure``; placed top
        timing in the run table.
+   * - DR-17
+     - The order rule "at most four in a row to one lane, at least three lanes busy" allows the order L L M N
+       repeated. Lane L then limits the stream to 0.5 vectors a cycle, exactly the workload's need, and
+       L L L M N to 0.42, so a drain takes longer than the tile period and tiles drop. Found by the review of
+       DR-16, with a cycle model of the queues.
+     - Serious
+     - The interface adds "at most four of any twelve consecutive requests to one lane". The review's search over
+       all orders that the rule allows found at least 0.75 vectors a cycle with the registered ready.
+     - ``+test=workload`` with three lanes at a time, four requests each in turn, the worst order of the rule.
+   * - DR-18
+     - In the first cycle of a core reset the registered ``noc_req_ready`` still holds its value from the cycle
+       before, so a request can transfer into queues that the reset is clearing.
+     - Minor
+     - The ready register is cleared by the core reset a cycle ahead of the read merge's own reset. Found by
+       the review of DR-16.
+     - ``+test=core_reset`` with ``noc_req_valid`` held high across the reset: ``noc_req_ready`` low in every
+       reset cycle.

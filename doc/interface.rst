@@ -372,8 +372,8 @@ at full ingest rate, and the eight lanes together need 0.5 vectors a cycle. The 
 requests in a row to one lane and at most four of any twelve consecutive requests to one lane, so that at least
 three lanes are busy, and must release each lane's tile (the request marked last) before that lane's next period
 starts. Without the limit of four in twelve, an order such as two requests to one lane and one to each of two
-others keeps two lanes busy at most half the time and falls to 0.5 vectors a cycle, with no margin. The worst order that these rules allow is: three lanes at a time, four requests to each in turn, and
-the release as the last request of each lane's tile. With that order and ``noc_rsp_ready`` always high, every tile
+others keeps two lanes busy at most half the time and falls to 0.5 vectors a cycle, with no margin. The worst order that these rules allow is: three lanes at a time, four
+requests to each in turn, and the release as the last request of each lane's tile. With that order and ``noc_rsp_ready`` always high, every tile
 is drained and released within one tile period, and no chirp is dropped.
 
 Register map
