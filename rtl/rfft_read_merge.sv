@@ -135,11 +135,24 @@ module rfft_read_merge (
     return requests & ~below;
   endfunction
 
+  // response buffer of two words, filled and shown in turn
+  // A word is loaded only into an entry that was empty in the previous cycle, so noc_rsp_ready reaches
+  // a few control flops and the output select, not the 270 enables of a word register.
+  logic         entry_valid [2];
+  logic [255:0] entry_data [2];
+  logic [7:0]   entry_tag [2];
+  logic         entry_error [2];
+  logic [2:0]   entry_lane [2];
+  logic         write_entry;
+  logic         read_entry;
+  logic         transfer;
+
   assign masked = word_valid & after_last;
   assign pick = (masked != 8'd0) ? lowest(masked) : lowest(word_valid);
   assign any = (word_valid != 8'd0);
-  assign load = ~noc_rsp_valid | noc_rsp_ready;
+  assign load = ~entry_valid[write_entry];
   assign word_take = pick & {8{load}};
+  assign transfer = noc_rsp_valid & noc_rsp_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,25 +181,40 @@ module rfft_read_merge (
     end
   end
 
-  // response output register, held until taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      noc_rsp_valid <= 1'b0;
-      noc_rsp_lane <= 3'd0;
-      noc_rsp_tag <= 8'd0;
-      noc_rsp_error <= 1'b0;
-    end else if (load) begin
-      noc_rsp_valid <= any;
-      noc_rsp_lane <= selected_lane;
-      noc_rsp_tag <= selected_tag;
-      noc_rsp_error <= selected_error;
+      entry_valid[0] <= 1'b0;
+      entry_valid[1] <= 1'b0;
+      write_entry <= 1'b0;
+      read_entry <= 1'b0;
+    end else begin
+      if (load && any) begin
+        entry_valid[write_entry] <= 1'b1;
+        write_entry <= ~write_entry;
+      end
+      if (transfer) begin
+        entry_valid[read_entry] <= 1'b0;
+        read_entry <= ~read_entry;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      noc_rsp_data <= selected_data;
+  for (genvar entry = 0; entry < 2; entry++) begin : response_entry
+    always_ff @(posedge clk) begin
+      if (load && any && write_entry == 1'(entry)) begin
+        entry_data[entry] <= selected_data;
+        entry_tag[entry] <= selected_tag;
+        entry_error[entry] <= selected_error;
+        entry_lane[entry] <= selected_lane;
+      end
     end
   end
+
+  // output: the shown entry
+  assign noc_rsp_valid = entry_valid[read_entry];
+  assign noc_rsp_data = entry_data[read_entry];
+  assign noc_rsp_tag = entry_tag[read_entry];
+  assign noc_rsp_error = entry_error[read_entry];
+  assign noc_rsp_lane = entry_lane[read_entry];
 
 endmodule

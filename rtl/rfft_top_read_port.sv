@@ -60,7 +60,8 @@ module rfft_top_read_port (
   assign request_head = request_entry[request_read];
   assign send = (request_count != 3'd0) & ready_pin & tag_room;
   assign free_next = free - {2'd0, accept} + {2'd0, send};
-  assign room_next = (free_next != 3'd0);
+  // free_next != 0, written so that the late accept from the pins passes two gates only
+  assign room_next = (free > 3'd1) | send | ((free == 3'd1) & ~accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
