@@ -80,3 +80,39 @@ over the core less the macros. Overflow, hold and DRC figures come with routing 
      - 25,730
      - 51.55
      - ``lane_bank_row.rst``
+   * - top-place-1
+     - 1b355d2
+     - top
+     - placement
+     - +41.5
+     - 0
+     -
+     -
+     -
+     - 23,547
+     - 9.47
+     - ``top_response_port.rst``
+   * - top-place-2
+     - 5f19c0d
+     - top
+     - placement
+     - -4.1
+     - -8.0
+     -
+     -
+     -
+     - 23,376
+     - 9.44
+     - ``top_response_port.rst``
+   * - top-place-3
+     - 0ea2313
+     - top
+     - placement
+     - +58.5
+     - 0
+     -
+     -
+     -
+     - 23,922
+     - 
+     - ``top_response_port.rst``
