@@ -114,5 +114,5 @@ over the core less the macros. Overflow, hold and DRC figures come with routing 
      -
      -
      - 23,922
-     - 
+     - 9.79
      - ``top_response_port.rst``
