@@ -342,7 +342,8 @@ Network-on-chip ports
 ---------------------
 
 ``noc_req_valid`` and ``noc_req_ready`` form a valid/ready handshake: a request transfers in a cycle in which both
-are high. The requester holds the request and its fields steady until it transfers. Each lane has a queue of four
+are high. The requester raises ``noc_req_valid`` without waiting for ``noc_req_ready``, and holds the request and
+its fields steady until it transfers. Each lane has a queue of four
 requests in the read merge, which frees an entry when it forwards the request to its lane. ``noc_req_ready`` is
 a register, so its value in a cycle follows from the cycle before:
 
