@@ -41,15 +41,26 @@
   "bench": {
     "top": "rfft_lane_tb",
     "files": [
+      "tb/rfft_lane_tb_pkg.sv",
       "tb/rfft_lane_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/vectors"
+      "tests/cases/vectors",
+      "tests/cases/lane"
     ],
-    "seconds": 20,
+    "seconds": 10,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=stream"
+      "+test=stream",
+      "+test=burst_end",
+      "+test=gaps",
+      "+test=backpressure",
+      "+test=full_scale",
+      "+test=overrun",
+      "+test=framing",
+      "+test=registers",
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",
