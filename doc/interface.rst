@@ -296,8 +296,8 @@ and marks the current tile period bad.
      - The frame still ends.
 
 ``ing_frame_end`` always advances the frame count, so every lane stays in step with the front-end interface.
-Each error case counts once per offending sample or chirp, and a frame end that is both early and short of a
-channel counts twice. An error marks the period of the chirp or frame it concerns: a partial chirp marks the
+Each offending ingest sample counts once, whichever of the cases it meets, so a frame end that is both early and
+short of a channel counts once. An error marks the period of the chirp or frame it concerns: a partial chirp marks the
 period in which it started, a stray sample the period of the frame count at that sample. A bad period's tile is never reported and is counted as
 dropped when the period closes.
 

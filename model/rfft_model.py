@@ -400,9 +400,8 @@ class LaneModel:
 
     def end_frame(self, inside_chirp=False):
         """A frame end; inside_chirp marks one on a sample that is not the 256th of a chirp."""
-        if inside_chirp:
-            self.framing_error()
-        if len(self.frame_channels) < CHANNELS:
+        # one offending sample counts once, whichever cases it meets
+        if inside_chirp or len(self.frame_channels) < CHANNELS:
             self.framing_error()
         self.frame_count += 1
         self.frame_channels = set()

@@ -373,8 +373,9 @@ def test_missing_channel_drops_the_period_at_its_close():
     send_period(lane, missing=(7, 1))
     assert lane.framing_errors == 1 and lane.dropped_tiles == 1
     assert lane.tiles == [model.FREE, model.FREE]
+    # an early frame end of a frame short of channels is one offending sample
     lane.end_frame(inside_chirp=True)
-    assert lane.framing_errors == 3
+    assert lane.framing_errors == 2
 
 
 def test_duplicate_channel_marks_the_period_bad():

@@ -50,6 +50,8 @@ module rfft_dc_remove
   logic       error_early_end;
   logic       error_missing;
   logic       framing_event;
+  logic       chirp_crossed;
+  logic       marks_period;
 
   assign start_sample = ing_valid & ing_first;
   assign next_sample = ing_valid & ~ing_first & chirp_open;
@@ -69,9 +71,14 @@ module rfft_dc_remove
   assign error_missing = frame_end & (channels_received != 4'b1111);
   assign framing_event = error_cut | error_stray | error_repeat | error_early_end | error_missing;
 
+  // A chirp cut short belongs to the period in which it started. If a frame end fell inside it, that
+  // period has already been marked by the early frame end, and the new period stays clean.
+  assign marks_period = error_stray | error_repeat | error_early_end | error_missing | (error_cut & ~chirp_crossed);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chirp_open <= 1'b0;
+      chirp_crossed <= 1'b0;
       write_count <= 8'd0;
       chirp_chan <= 2'd0;
       frame_channels <= 4'b0000;
@@ -80,6 +87,12 @@ module rfft_dc_remove
       frame_count <= 16'd0;
       framing_error <= 1'b0;
     end else begin
+      if (start_sample) begin
+        chirp_crossed <= 1'b0;
+      end else if (frame_end & chirp_open) begin
+        chirp_crossed <= 1'b1;
+      end
+
       if (start_sample) begin
         chirp_open <= 1'b1;
         write_count <= 8'd1;
@@ -101,7 +114,7 @@ module rfft_dc_remove
 
       if (period_end)
         period_bad <= 1'b0;
-      else if (framing_event)
+      else if (marks_period)
         period_bad <= 1'b1;
 
       framing_error <= framing_event;
@@ -138,7 +151,7 @@ module rfft_dc_remove
   assign complete_meta.slot = frame_count[2:0];
   assign complete_meta.period = frame_count[10:3];
   assign complete_meta.close = period_end;
-  assign complete_meta.bad = period_bad | framing_event;
+  assign complete_meta.bad = period_bad | marks_period;
 
   rfft_clock_gate u_complete_gate (
     .clk         (clk),
