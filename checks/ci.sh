@@ -39,6 +39,7 @@ signoff_step() {
 step model python3 -m pytest -q -p no:cacheprovider model
 step vectors python3 model/gen_vectors.py --check
 step twiddles python3 model/gen_twiddle_pkg.py --check
+step lane-cases python3 tests/gen_lane_cases.py --check
 step floorplan-selftest make check-floorplan-selftest
 step lane-function signoff_step build/ci/lane-function.out run signoff/rfft_lane.toml -j "$threads" \
   --only lock,design,bench,mutants --out build/signoff/ci-lane-function

@@ -21,7 +21,26 @@ This is the trial netlist: specification, reference model, protocol models, full
 constraints and the flow through placement. Nothing is signed off yet. Clock trees, routing, GDS and the whole
 sign-off come next.
 
-TARGETS
+Targets against results
+-----------------------
+
+Figures at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties, ideal clocks, from the
+placed databases. A dash means the stage that measures it has not run yet.
+
+| Target | Limit | Lane | Top | Run |
+|---|---|---|---|---|
+| Core clock, setup WNS after placement | 1.0 GHz, >= 0 ps | +63.5 ps, TNS 0 | +58.5 ps, TNS 0 | bank-row-2 (adf8cfa), top-place-3 (0ea2313) |
+| Sustained workload, samples per 1,000 cycles per lane | 1000 | | 1000 | top bench `+test=workload` (BENCHCOMMIT) |
+| Cells, synthesized / placed | 24,000 lane, 14,000 top (plan); 48,000 / 28,000 limit | 24,210 / 25,730 | 15,489 / 23,922 | bank-row-2, top-place-3 |
+| SRAM macros | 13 a lane, 104 in all | 13 | 8 lanes | floorplan |
+| Utilization, lane | 52% routed (base) | 51.55% placed | | bank-row-2 |
+| SLVT share of cells | <= 25% | 3.82% | 3.21% | bank-row-2, top-place-3 |
+| Channels between lanes | <= 12 um | | 12 um, strips 21.6 / 21.6 / 18.9 um | top floorplan |
+| Clock insertion / skew, derated | <= 600 ps / <= 100 ps | - | - | clock tree not built |
+| Static IR drop | <= 3% (0.5% lane, 2.5% top) | - | - | grid analysis not run |
+| Hold, routing, DRC, LVS, power | sign-off | - | - | not run |
+| Protocol models | no error | tile ownership: 3.9 M states, no error | handshake: 4.3 M states, no error | `make model` (143bf68) |
+| FFT SQNR, full-scale tone | stated in the specification | 62.1 dB | | `python3 model/rfft_model.py` |
 
 Documents
 ---------
