@@ -357,15 +357,16 @@ a register, so its value in a cycle follows from the cycle before:
    * - Request transferred, or ``noc_req_valid`` low
      - every lane has room in its queue
    * - Core in reset, or entering reset
-     - never
+     - never: it falls at the second rising edge of ``clk`` after the first one that samples ``rst_n`` low
 
 While a lane's queue is full, a request to another lane therefore waits one cycle, and a request to the full
 lane waits until the lane forwards one (at most four cycles while its responses drain).
 
 Each response is one word: the Doppler vector, the lane and tag of its request, and the error flag. Responses of
-one lane leave in the order of its requests. The order between lanes is free. The read merge serves the lanes
-round-robin. ``noc_rsp_valid`` and ``noc_rsp_ready`` form a valid/ready handshake, and the word is held steady
-until it transfers. ``noc_rsp_ready`` may stay low for any time without loss.
+one lane leave in the order of its requests. The order between lanes is free. The read merge takes complete words
+from the lanes round-robin into a two-word output buffer, so the words already in that buffer leave before the
+lanes that became ready after them. ``noc_rsp_valid`` and ``noc_rsp_ready`` form a valid/ready handshake, and
+the word is held steady until it transfers. ``noc_rsp_ready`` may stay low for any time without loss.
 
 Request order that sustains full rate. One lane returns at most one vector every four cycles, and one lane's tile
 holds 512 vectors, so draining one lane's tile takes at least 2,048 cycles against a tile period of 8,192 cycles

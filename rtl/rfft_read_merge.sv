@@ -181,8 +181,9 @@ module rfft_read_merge (
     end
   end
 
+  // like the request ready, the response valid falls a cycle ahead of the merge's own reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !reset_ahead_n) begin
       entry_valid[0] <= 1'b0;
       entry_valid[1] <= 1'b0;
       write_entry <= 1'b0;

@@ -274,7 +274,7 @@ module rfft_top (
     .clk(clk),
     .rst_n(top_reset_n),
     .scan_en(scan_en),
-    .reset_ahead_n(core_reset_n),
+    .reset_ahead_n(core_reset_sync_n),
     .noc_req_valid(noc_req_valid),
     .noc_req_ready(noc_req_ready),
     .noc_req_lane(noc_req_lane),
