@@ -75,8 +75,18 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=burst_end",
+      "+test=gaps",
+      "+test=backpressure",
+      "+test=full_scale",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=overrun",
+      "+test=framing",
+      "+test=config"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rfft_model.py",
