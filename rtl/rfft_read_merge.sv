@@ -40,11 +40,10 @@ module rfft_read_merge (
   logic [7:0] room_next;
   logic       request_ready;
 
-  // reset_ahead_n is rst_n a cycle early at both ends, so ready is already low in the first cycle of a
-  // reset, no request transfers into queues that are being cleared, and ready rises with the first cycle
-  // out of reset
+  // reset_ahead_n falls a cycle before rst_n, so ready is already low in the first cycle of a reset and no
+  // request transfers into queues that are being cleared
   always_ff @(posedge clk) begin
-    if (!reset_ahead_n) begin
+    if (!rst_n || !reset_ahead_n) begin
       request_ready <= 1'b0;
     end else if (noc_req_valid & ~request_ready) begin
       request_ready <= room_next[noc_req_lane];

@@ -121,20 +121,12 @@ module rfft_top (
   // cycles longer than the core reset and never acts on a lane output older than the lane's reset
   logic [7:0] lane_reset_n;
   logic [1:0] release_delay;
-  logic       top_reset_next_n;
-  logic       port_reset_ahead_n;
-
-  assign top_reset_next_n = core_reset_n & (&release_delay);
 
   always_ff @(posedge clk) begin
     lane_reset_n <= {8{core_reset_n}};
     release_delay <= {release_delay[0], core_reset_n};
-    top_reset_n <= top_reset_next_n;
+    top_reset_n <= core_reset_n & (&release_delay);
   end
-
-  // the NoC port flags take the reset a cycle ahead of the top logic at both ends, so they fall at the
-  // synchronizer's output and rise in the first cycle that the top logic is out of reset
-  assign port_reset_ahead_n = core_reset_sync_n & top_reset_next_n;
 
   // interrupt levels into hclk
   logic interrupt_tile;
@@ -282,7 +274,7 @@ module rfft_top (
     .clk(clk),
     .rst_n(top_reset_n),
     .scan_en(scan_en),
-    .reset_ahead_n(port_reset_ahead_n),
+    .reset_ahead_n(core_reset_sync_n),
     .noc_req_valid(noc_req_valid),
     .noc_req_ready(noc_req_ready),
     .noc_req_lane(noc_req_lane),
