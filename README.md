@@ -22,9 +22,9 @@ constraints and the flow through placement. The design is not signed off: no lev
 GDS or a whole sign-off run yet, and the RTL is not frozen.
 
 Closed: the specification and interface, the review table (DR-01 to DR-18), both protocol models, the RTL of
-both levels at full size, the lane bench (nine runs) and the top bench (ten runs) against the model, the lane
-and top placed with positive setup slack at SS, `signoff run --early` at both levels, and equivalence of the
-placed lane with its RTL.
+both levels at full size, the lane bench (nine runs, all passing) and the top bench (ten runs, nine passing)
+against the model, the lane and top placed with positive setup slack at SS, `signoff run --early` at both
+levels, and equivalence of the placed lane with its RTL.
 
 Open: clock trees, routing, GDS, hand-off views and the whole sign-off at both levels; the scan shift
 simulation, four-state reset simulation, flat timing, IR and utilization scripts of the first full pass;
