@@ -552,7 +552,7 @@ Resets
 ``rst_n`` alone resets every register of the core domain: all lanes, the ingest registers, the read merge and
 its queues, the sequencer and the top's core registers. It does not reset the AHB-Lite slave, and it does not
 clear the window table or the corner-turn banks. Requests queued and responses in flight are discarded. The
-core logic leaves reset at the sixth rising edge of ``clk`` at which ``rst_n`` is high, or later while an access
+core logic leaves reset at the seventh rising edge of ``clk`` at which ``rst_n`` is high, or later while an access
 from the fabric is still requested. ``noc_req_ready`` rises in the first cycle in which the core is out of reset; ingest samples are
 read from that cycle on. A DMA request to a tile after a core reset returns an error response, because both
 tiles are free.

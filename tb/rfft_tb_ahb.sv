@@ -49,6 +49,7 @@ module rfft_tb_ahb
   event   accepted;
 
   bit locked;
+  int waiting;
   int accesses;
   bit trace;
 
@@ -73,7 +74,6 @@ module rfft_tb_ahb
     hclk_cycle <= hclk_cycle + 1;
 
   // the poller takes the bus only when no test step is waiting for it
-  int waiting;
 
   bit trace_cycles;
   initial trace_cycles = $test$plusargs("trace_ahb_cycles");

@@ -6,7 +6,6 @@ package rfft_tb_pkg;
   localparam int LANES = 8;
   localparam int CHIRPS = 64;
   localparam int PERIODS = 12;
-  localparam int FAILURE_LIMIT = 20;
 
   // the bench changes design inputs this long after a rising edge; the simulator would otherwise let the
   // design see a value driven on the edge at that same edge
@@ -36,15 +35,16 @@ package rfft_tb_pkg;
   int channels = 4;
   int table_length = 64;
 
-  // failures
+  // failures; +failure_limit=N lets a run go on further
   int failures = 0;
+  int failure_limit = 20;
 
   function automatic void fail(string text);
     failures++;
-    if (failures > FAILURE_LIMIT)
+    if (failures > failure_limit)
       return;
     $display("ERROR at %0.3f ns (clk cycle %0d): %s", $realtime, cycle, text);
-    if (failures == FAILURE_LIMIT) begin
+    if (failures == failure_limit) begin
       $display("too many errors, stopping");
       $display("BENCH FAIL");
       $finish;

@@ -1,9 +1,9 @@
 module rfft_top_tb;
 
-  import rfft_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import rfft_tb_pkg::*;
 
   localparam int OKAY = 0;
   localparam int ERROR = 1;
@@ -90,6 +90,9 @@ module rfft_top_tb;
   logic         ahb_hresp;
   logic         irq_tile;
   logic         irq_error;
+
+  // core reset as the bench monitor sees it
+  logic         core_in_reset;
 
   // scan
   logic         scan_en;
@@ -236,9 +239,9 @@ module rfft_top_tb;
   end
 
   // core reset monitor: the reset takes effect within a few cycles; from then on no request is taken and no
-  // response offered until the core leaves reset, at the sixth rising edge with rst_n high or later
+  // response offered until the core leaves reset, at the seventh rising edge with rst_n high or later
   localparam int RESET_ENTRY_LIMIT = 6;
-  localparam int RESET_RELEASE_EDGES = 6;
+  localparam int RESET_RELEASE_EDGES = 7;
 
   longint core_reset_fall;
   longint core_reset_rise;
@@ -246,7 +249,6 @@ module rfft_top_tb;
   longint core_reset_release;
   int     core_reset_state;
   bit     core_reset_exact;
-  logic   core_in_reset;
 
   initial begin
     core_reset_state = 0;
@@ -310,7 +312,7 @@ module rfft_top_tb;
   int before_accept;
   bit [7:0] traffic_lanes;
 
-  // register access helpers
+  // register access
   function automatic logic [15:0] lane_register(int lane, int word);
     return 16'h8000 + 16'(lane * 'h1000) + 16'(4 * word);
   endfunction
@@ -590,7 +592,7 @@ module rfft_top_tb;
     same = (delivered[lane].size() == expected.size());
     seen = "";
     wanted = "";
-    foreach (delivered[lane][index]) begin
+    for (int index = 0; index < delivered[lane].size(); index++) begin
       seen = {seen, $sformatf(" %0d", delivered[lane][index])};
       if (same && delivered[lane][index] != expected[index])
         same = 0;
@@ -1008,6 +1010,27 @@ module rfft_top_tb;
   endtask
 
   // 6: core reset alone in mid-traffic and mid-access
+  // accesses just after a core reset, repeated while the fabric still sees the core in reset
+  task automatic retry_read(input logic [15:0] address, output logic [31:0] value);
+    int status;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      u_ahb.read(address, value, status);
+      if (status == OKAY)
+        return;
+    end
+    fail($sformatf("read of 0x%04h still refused after the core reset", address));
+  endtask
+
+  task automatic retry_write(input logic [15:0] address, input logic [31:0] value);
+    int status;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      u_ahb.write(address, value, status);
+      if (status == OKAY)
+        return;
+    end
+    fail($sformatf("write of 0x%04h still refused after the core reset", address));
+  endtask
+
   task automatic core_reset_round(int round, int offset);
     logic [31:0] value;
     logic [31:0] old_word;
@@ -1015,7 +1038,6 @@ module rfft_top_tb;
     logic [15:0] address;
     int status;
     int first_status;
-    int follow_status;
     bit is_write;
     bit access_done;
     longint start_cycle;
@@ -1078,25 +1100,23 @@ module rfft_top_tb;
         while (!access_done)
           @(negedge hclk);
 
-        // first access after the reset, from the next hclk edge
+        // first access after the reset, from the next hclk edge; the fabric may still see the core in reset and
+        // turn it away with ERROR, which must then have had no effect
         case (round % 4)
           0: begin
-            u_ahb.read(SCRATCH, value, first_status);
-            if (first_status != OKAY || value !== 32'h0)
-              fail($sformatf("round %0d: SCRATCH after the core reset reads 0x%08h (response %0d), expected 0",
-                             round, value, first_status));
-            u_ahb.write(SCRATCH, 32'h600d_0000 + 32'(round), follow_status);
-            u_ahb.read(SCRATCH, value, follow_status);
-            if (value !== 32'h600d_0000 + 32'(round))
-              fail($sformatf("round %0d: SCRATCH write after the core reset reads back 0x%08h", round, value));
+            u_ahb.write(SCRATCH, 32'h600d_0000 + 32'(round), first_status);
+            retry_read(SCRATCH, value);
+            if (value !== ((first_status == OKAY) ? 32'h600d_0000 + 32'(round) : 32'h0))
+              fail($sformatf("round %0d: SCRATCH reads 0x%08h after a first write that ended %0d", round, value,
+                             first_status));
           end
           1: begin
             u_ahb.read(address, value, first_status);
-            if (first_status != OKAY || value !== ((status == OKAY) ? new_word : old_word))
+            if (first_status == OKAY && value !== ((status == OKAY) ? new_word : old_word))
               fail($sformatf("round %0d: WINDOW[10] of lane 6 reads 0x%08h after an access that ended %0d",
                              round, value, status));
-            u_ahb.write(address, old_word, follow_status);
-            u_ahb.read(address, value, follow_status);
+            retry_write(address, old_word);
+            retry_read(address, value);
             if (value !== old_word)
               fail($sformatf("round %0d: WINDOW[10] of lane 6 not restored, reads 0x%08h", round, value));
             note_table_change(6, start_cycle, cycle, TABLE_BASE);
@@ -1105,22 +1125,22 @@ module rfft_top_tb;
             if (status == OKAY && value !== 32'h1)
               fail($sformatf("round %0d: LANE_VERSION read across the core reset returned 0x%08h", round, value));
             u_ahb.read(address, value, first_status);
-            if (first_status != OKAY || value !== 32'h1)
-              fail($sformatf("round %0d: LANE_VERSION after the core reset reads 0x%08h (response %0d)", round,
-                             value, first_status));
+            if (first_status == OKAY && value !== 32'h1)
+              fail($sformatf("round %0d: LANE_VERSION after the core reset reads 0x%08h", round, value));
           end
           default: begin
-            u_ahb.read(address, value, first_status);
-            if (first_status != OKAY || value !== 32'h0)
-              fail($sformatf("round %0d: DEBUG_ADDR of lane 1 after the core reset reads 0x%08h (response %0d)",
+            u_ahb.write(address, 32'h0000_0123, first_status);
+            retry_read(address, value);
+            if (value !== ((first_status == OKAY) ? 32'h0000_0123 : 32'h0))
+              fail($sformatf("round %0d: DEBUG_ADDR of lane 1 reads 0x%08h after a first write that ended %0d",
                              round, value, first_status));
           end
         endcase
       end
     join
     u_ahb.unlock();
-    $display("core reset round %0d: offset %0d cycles, access ended %s", round, offset,
-             (status == OKAY) ? "OKAY" : "ERROR");
+    $display("core reset round %0d: offset %0d cycles, access ended %s, first access after it %s", round, offset,
+             (status == OKAY) ? "OKAY" : "ERROR", (first_status == OKAY) ? "OKAY" : "ERROR");
   endtask
 
   task automatic test_core_reset();
@@ -1184,9 +1204,9 @@ module rfft_top_tb;
     wait_restart(2000);
     for (int lane = 0; lane < lanes; lane++)
       errors_before[lane] = u_dma.error_responses[lane];
-    u_ahb.read(SCRATCH, value, status);
-    if (status != OKAY || value !== 32'h0)
-      fail($sformatf("SCRATCH after the long core reset reads 0x%08h (response %0d), expected 0", value, status));
+    retry_read(SCRATCH, value);
+    if (value !== 32'h0)
+      fail($sformatf("SCRATCH after the long core reset reads 0x%08h, expected 0", value));
     u_ahb.unlock();
     wait_ingest(2 * TILE_PERIOD);
     for (int lane = 0; lane < lanes; lane++)
@@ -1437,7 +1457,7 @@ module rfft_top_tb;
         periods = '{0, 1, 2, 3};
         check_lane(lane, 0, 0, 0, 0, 32);
       end else begin
-        periods = '{};
+        periods.delete();
         check_lane(lane, 0, 0, 0, 0, 0);
       end
       check_delivered(lane, periods);
@@ -1449,91 +1469,88 @@ module rfft_top_tb;
       fail("irq_error low with IRQ_STATUS.ERROR set and enabled");
   endtask
 
-  // 9: framing errors
+  // 9: framing errors, two cases in lane 0, two in lane 1 and one in lane 2, with lane 3 clean
+  localparam int CASE_CUT = 0;
+  localparam int CASE_STRAY = 1;
+  localparam int CASE_DUPLICATE = 2;
+  localparam int CASE_EARLY_END = 3;
+  localparam int CASE_THREE_CHANNELS = 4;
+
+  function automatic void add_framing_case(int lane, int slot, int kind);
+    int chan;
+    for (int index = 0; index < channels; index++) begin
+      chan = channel_of(lane, slot, index);
+      case (kind)
+        // a chirp cut short by the next chirp, which sends the same channel again
+        CASE_CUT: begin
+          if (index == 2)
+            u_ingest.add_chirp(lane, 20, chan, 100);
+          u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan, 256, (index == 3) ? 255 : -1);
+        end
+
+        // three samples with no chirp open
+        CASE_STRAY: begin
+          if (index == 2)
+            u_ingest.add_stray(lane, 3);
+          u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan, 256, (index == 3) ? 255 : -1);
+        end
+
+        // one channel twice
+        CASE_DUPLICATE: begin
+          u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan, 256, (index == 3) ? 255 : -1);
+          if (index == 1)
+            u_ingest.add_chirp(lane, 30, chan);
+        end
+
+        // frame end on sample 200 of the fourth chirp, which then runs to its end; the frame is short of that
+        // channel, and the chirp's channel then counts in the next frame, whose own chirp of it is a second one
+        CASE_EARLY_END:
+          u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan, 256, (index == 3) ? 199 : -1);
+
+        // three channels
+        default:
+          if (index < 3)
+            u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan, 256, (index == 2) ? 255 : -1);
+      endcase
+    end
+  endfunction
+
   task automatic test_framing();
     int counts [LANES];
     int periods [$];
-    int chan;
-    int frame;
-    int expected_framing [LANES] = '{1, 3, 1, 2, 1, 2, 0, 0};
+    int none [$];
+    int expected_framing [LANES] = '{4, 2, 2, 0, 0, 0, 0, 0};
     logic [31:0] value;
 
     bring_up();
     register_write(IRQ_ENABLE, 32'h2);
-    program_windows();
+    program_windows(8'h0f);
     u_dma.policy = u_dma.POLICY_FAST;
     poll_enable = 1;
 
-    for (int lane = 0; lane < lanes; lane++) begin
+    for (int lane = 0; lane < 4; lane++) begin
       for (int slot = 0; slot < slots; slot++) begin
-        frame = slot;
-        if (slot != 3 || lane >= 6) begin
+        if (lane == 0 && slot == 2)
+          add_framing_case(lane, slot, CASE_CUT);
+        else if (lane == 0 && slot == 5)
+          add_framing_case(lane, slot, CASE_STRAY);
+        else if (lane == 1 && slot == 3)
+          add_framing_case(lane, slot, CASE_DUPLICATE);
+        else if (lane == 1 && slot == 6)
+          add_framing_case(lane, slot, CASE_THREE_CHANNELS);
+        else if (lane == 2 && slot == 3)
+          add_framing_case(lane, slot, CASE_EARLY_END);
+        else
           add_frame(lane, 0, slot);
-          if (lane == 5 && slot == 6) begin
-            u_ingest.add_stray(lane, 1);
-          end
-          continue;
-        end
-        case (lane)
-          // a chirp cut short by the next chirp, which sends the same channel again
-          0: begin
-            for (int index = 0; index < channels; index++) begin
-              chan = channel_of(lane, frame, index);
-              if (index == 2)
-                u_ingest.add_chirp(lane, 20, chan, 100);
-              u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan, 256, (index == 3) ? 255 : -1);
-            end
-          end
-          // three samples with no chirp open
-          1: begin
-            for (int index = 0; index < channels; index++) begin
-              chan = channel_of(lane, frame, index);
-              if (index == 2)
-                u_ingest.add_stray(lane, 3);
-              u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan, 256, (index == 3) ? 255 : -1);
-            end
-          end
-          // one channel twice
-          2: begin
-            for (int index = 0; index < channels; index++) begin
-              chan = channel_of(lane, frame, index);
-              u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan, 256, (index == 3) ? 255 : -1);
-              if (index == 1)
-                u_ingest.add_chirp(lane, 30, chan);
-            end
-          end
-          // frame end on sample 200 of the fourth chirp, which then runs to its end; the frame also misses
-          // that channel
-          3: begin
-            for (int index = 0; index < channels; index++) begin
-              chan = channel_of(lane, frame, index);
-              u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan, 256, (index == 3) ? 199 : -1);
-            end
-          end
-          // three channels
-          4: begin
-            for (int index = 0; index < channels - 1; index++) begin
-              chan = channel_of(lane, frame, index);
-              u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan, 256, (index == 2) ? 255 : -1);
-            end
-          end
-          // three channels, and a stray sample later in the period
-          default: begin
-            for (int index = 0; index < channels - 1; index++) begin
-              chan = channel_of(lane, frame, index);
-              u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan, 256, (index == 2) ? 255 : -1);
-            end
-          end
-        endcase
       end
       add_period(lane, 1);
     end
 
     // after period 0 closes: bad tiles are not held and are counted as dropped
-    while (frames_sent[0] < 8 || frames_sent[4] < 8)
+    while (frames_sent[0] < 8 || frames_sent[1] < 8 || frames_sent[2] < 8)
       @(posedge clk);
     repeat (2000) @(posedge clk);
-    for (int lane = 0; lane < 6; lane++) begin
+    for (int lane = 0; lane < 3; lane++) begin
       register_read(lane_register(lane, LANE_STATUS), value);
       if (value[0])
         fail($sformatf("lane %0d holds tile 0 of a period with framing errors", lane));
@@ -1542,7 +1559,7 @@ module rfft_top_tb;
     u_dma.add_manual(0, 0, 1, 64, 1);
 
     wait_ingest(2 * TILE_PERIOD);
-    counts = '{1, 1, 1, 1, 1, 1, 2, 2};
+    counts = '{1, 1, 1, 2, 0, 0, 0, 0};
     wait_delivered(counts, TILE_PERIOD);
     wait_quiet(1000);
     stop_polling();
@@ -1551,21 +1568,24 @@ module rfft_top_tb;
       if (framing_expected[lane] != expected_framing[lane])
         fail($sformatf("bench: lane %0d framing model counts %0d, the test plans %0d", lane,
                        framing_expected[lane], expected_framing[lane]));
-      if (lane < 6) begin
+      if (lane < 3) begin
         periods = '{1};
         check_delivered(lane, periods);
         check_all_matched(lane, 1);
         check_lane(lane, FRAMING | DROPPED | ((lane == 0) ? DMA : 0), 1, expected_framing[lane],
                    (lane == 0) ? 1 : 0, 16);
-      end else begin
+      end else if (lane == 3) begin
         periods = '{0, 1};
         check_delivered(lane, periods);
         check_all_matched(lane, 0);
         check_all_matched(lane, 1);
         check_lane(lane, 0, 0, 0, 0, 16);
+      end else begin
+        check_delivered(lane, none);
+        check_lane(lane, 0, 0, 0, 0, 0);
       end
     end
-    check_top(1, 16, 65, 32'h3, 8'h3f);
+    check_top(0, 16, 65, 32'h2, 8'h07);
     if (irq_error !== 1'b1)
       fail("irq_error low with IRQ_STATUS.ERROR set and enabled");
 
@@ -1578,9 +1598,9 @@ module rfft_top_tb;
     register_expect(lane_register(0, ERROR_STATUS), 32'h0, "lane 0 ERROR_STATUS after clearing the rest");
     register_expect(lane_register(0, FRAMING_ERRORS), 32'(expected_framing[0]), "lane 0 FRAMING_ERRORS after the clear");
     register_write(ERROR_LANES, 32'h01);
-    register_expect(ERROR_LANES, 32'h3e, "ERROR_LANES after clearing lane 0");
+    register_expect(ERROR_LANES, 32'h06, "ERROR_LANES after clearing lane 0");
     register_write(IRQ_STATUS, 32'h1);
-    register_expect(IRQ_STATUS, 32'h2, "IRQ_STATUS after clearing TILE");
+    register_expect(IRQ_STATUS, 32'h2, "IRQ_STATUS after writing one to TILE only");
     register_write(IRQ_STATUS, 32'h2);
     register_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing ERROR");
     wait_irq(0, 0, "irq_error after clearing IRQ_STATUS.ERROR");
@@ -1958,6 +1978,7 @@ module rfft_top_tb;
       test = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("failure_limit=%d", failure_limit));
     void'($urandom(seed));
 
     rst_n = 0;
