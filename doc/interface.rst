@@ -297,7 +297,9 @@ and marks the current tile period bad.
 
 ``ing_frame_end`` always advances the frame count, so every lane stays in step with the front-end interface.
 Each offending ingest sample counts once, whichever of the cases it meets, so a frame end that is both early and
-short of a channel counts once. An error marks the period of the chirp or frame it concerns: a partial chirp marks the
+short of a channel counts once. A channel counts as received when its chirp completes, in the frame open at that
+moment, so a chirp that an early frame end leaves running completes in the next frame and can count there again
+as a repeated channel. An error marks the period of the chirp or frame it concerns: a partial chirp marks the
 period in which it started, a stray sample the period of the frame count at that sample. A bad period's tile is never reported and is counted as
 dropped when the period closes.
 
