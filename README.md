@@ -29,7 +29,7 @@ levels, and equivalence of the placed lane with its RTL.
 Open: clock trees, routing, GDS, hand-off views and the whole sign-off at both levels; the scan shift
 simulation, four-state reset simulation, flat timing, IR and utilization scripts of the first full pass;
 coverage; the items in `signoff/pending`. The figures below come from the runs named in their rows, on
-commits up to a0b87ca. CI takes about 40 minutes on this machine, over its 20-minute aim, most of it in
+commits up to ab1d784. CI takes about 40 minutes on this machine, over its 20-minute aim, most of it in
 the top's mutants (21 minutes) and the two levels' bench builds.
 
 Targets against results
@@ -41,9 +41,9 @@ placed databases. A dash means the stage that measures it has not run yet.
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
 | Core clock, setup WNS after placement | 1.0 GHz, >= 0 ps | +63.5 ps, TNS 0 | +58.5 ps, TNS 0 | bank-row-2 (adf8cfa), top-place-3 (0ea2313) |
-| Lane bench, top bench | every run passes | 9 of 9 | 10 of 10 | `signoff run --only bench` in CI (a0b87ca) |
-| Mutants | 85% of 30, 70% of 20 control | pass | 83% of 30 (open), control pass | `signoff run --only mutants` in CI (a0b87ca) |
-| Sustained workload, samples per 1,000 cycles per lane | 1000 | | 1000 | top bench `+test=workload` in `signoff run --only bench` (a0b87ca) |
+| Lane bench, top bench | every run passes | 9 of 9 | 10 of 10 | `signoff run --only bench` in CI (ab1d784) |
+| Mutants | 85% of 30, 70% of 20 control | pass | 83% of 30 (open), control pass | `signoff run --only mutants` in CI (ab1d784) |
+| Sustained workload, samples per 1,000 cycles per lane | 1000 | | 1000 | top bench `+test=workload` in `signoff run --only bench` (ab1d784) |
 | Cells, synthesized / placed | 24,000 lane, 14,000 top (plan); 48,000 / 28,000 limit | 24,210 / 25,730 | 15,489 / 23,922 | bank-row-2, top-place-3 |
 | SRAM macros | 13 a lane, 104 in all | 13 | 8 lanes | floorplan |
 | Utilization, lane | 52% routed (base) | 51.55% placed | | bank-row-2 |
