@@ -25,3 +25,6 @@ layout = RESULTS_DIR=$(1) SIGNOFF_MODE=func $(LAYOUT_TOOL) -threads $(THREADS) -
 
 # $(call equivalence,TOP,FILE_LIST,NETLIST,STAGES,WORK): eqcheck against the RTL, guided by the synthesis stages
 equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
+
+# $(SIMULATE) FILE_LIST TOP SEED [PLUSARGS]: four-state run without timing, for the gate-level checks
+SIMULATE := tools/simulate.sh
