@@ -296,12 +296,18 @@ and marks the current tile period bad.
      - The frame still ends.
 
 ``ing_frame_end`` always advances the frame count, so every lane stays in step with the front-end interface.
+The periods count from the end of the core reset, never from the front end's own chirp numbering. After a reset
+that ends in mid-frame, the first ``ing_frame_end`` closes a partial frame, so the first period lacks chirps and is
+dropped, and each later period holds eight whole frames of all four channels. A lane that loses a chirp to a
+framing error marks only that period bad and keeps counting the same frame ends as the other lanes, so its next
+period holds the same frames as theirs. A system that needs tile periods aligned to its own chirp sequences (64
+chirps, say) releases the core reset between two sequences, and ``FRAME_COUNT`` gives the frame count at any time.
 Each offending ingest sample counts once, whichever of the cases it meets, so a frame end that is both early and
 short of a channel counts once. A channel counts as received when its chirp completes, in the frame open at that
-moment, so a chirp that an early frame end leaves running completes in the next frame and can count there again
-as a repeated channel. An error marks the period of the chirp or frame it concerns: a partial chirp marks the
-period in which it started, a stray sample the period of the frame count at that sample. A bad period's tile is never reported and is counted as
-dropped when the period closes.
+moment, so a chirp that an early frame end leaves running completes in the next frame and can count there again as
+a repeated channel. An error marks the period of the chirp or frame it concerns: a partial chirp marks the period
+in which it started, a stray sample the period of the frame count at that sample. A bad period's tile is never
+reported and is counted as dropped when the period closes.
 
 Tile ownership and the DMA
 --------------------------
@@ -572,3 +578,9 @@ then completes normally.
 
 The minimum pulse width of each reset is two cycles of its own clock. Both resets may be asserted at any time
 without regard to the other clock.
+
+At power-up both resets must be low from the time the clocks start, and ``rst_n`` must stay low until ``hresetn``
+has been low at three rising edges of ``hclk``. The fabric side has then cleared its request to the core before
+the core side first samples it, so the core never leaves reset on the power-up value of that register and never
+performs an access that the fabric did not make. The resets may rise in either order after that. A power-on reset
+that drives both pins and lasts at least three ``hclk`` cycles meets the rule.

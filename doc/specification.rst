@@ -328,6 +328,12 @@ although the access ends with ERROR. The model found this case, and the first ru
 
 Minimum reset pulse widths are two cycles of the reset's own clock.
 
+At power-up the fabric's request register holds an unknown value until the fabric reset clears it, at the third
+rising edge of ``hclk`` at which ``hresetn`` is low (two synchronizer stages and the register). The core side
+cannot tell that value from an abandoned access, because it decides whether to hold its reset on the
+synchronized request alone. For this reason the interface document (section Resets) requires ``rst_n`` to stay
+low at power-up until that edge has passed.
+
 Fixed point
 -----------
 
@@ -494,6 +500,14 @@ Budgets
 
 Macro power counts at least 4 mW for a 256x128, 1.5 mW for a 256x34, 2 mW for a 64x64 and 0.5 mW for a 64x28 at
 1.0 GHz, 39.5 mW of macros in each lane. The power and IR corner is SS.
+
+Top port timing. The budgets of the top ports (400 ps at the ingest, 450 ps in and out at the NoC, 1.25 ns at
+AHB-Lite and the interrupts) count from the mean clock arrival at the top's registers of that clock, not from the
+clock port. The chip balances the front end's and the NoC's registers to the same arrival, as it balances the lanes
+to the top. The registers at the ports are therefore clocked close to that mean, within the sign-off bound for port
+registers, like the rest of the top's registers, which are balanced to the lanes' register arrival. A NoC register
+on an early branch would instead have to meet the outside budget against its own earlier clock and would break the
+balance across the read merge.
 
 Lane port timing. Every lane port is a register-to-register path across the lane edge. The lane keeps 350 ps of
 each such path and gives the top 650 ps, counted from the registers' clock arrival on both sides. Drivers and

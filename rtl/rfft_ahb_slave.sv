@@ -70,16 +70,20 @@ module rfft_ahb_slave (
 
   // data phase and handshake
   // this side leaves reset two cycles after hresetn rises, and a master released with hresetn may
-  // start a transfer before that, so such a transfer gets wait states and is served afterwards,
-  // while a data phase that began before the reset is dropped
-  logic fresh;
-  logic keep;
+  // start a transfer before that, so a transfer started in reset within the last two cycles gets
+  // wait states and is served afterwards, while a data phase that began before the reset is dropped
+  logic [1:0] reset_transfers;
+  logic       keep;
 
-  assign keep = rst_n | transfer | (fresh & ((state == WAIT) | (state == ERROR_FIRST)));
+  assign keep = rst_n | transfer | ((|reset_transfers) & ((state == WAIT) | (state == ERROR_FIRST)));
+
+  // plain registers, so they read zero after two cycles of reset with an idle bus
+  always_ff @(posedge hclk) begin
+    reset_transfers <= {reset_transfers[0], transfer & ~rst_n};
+  end
 
   always_ff @(posedge hclk) begin
     if (keep) begin
-      fresh <= ~rst_n;
       case (state)
         IDLE, ERROR_SECOND: begin
           if (start) begin
@@ -125,7 +129,6 @@ module rfft_ahb_slave (
       endcase
     end else begin
       state <= IDLE;
-      fresh <= 1'b0;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
       data_pending <= 1'b0;
