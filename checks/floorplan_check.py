@@ -9,6 +9,8 @@ from collections import defaultdict
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 EDGE_TOLERANCE = 0.05
+# the short row at the top of each pin gap holds the bank clock buffer (fillers until the clock stage) between two taps
+GAP_CELLS = ("gap_tap_", "gap_hold_", "clkbuf_macro_")
 
 # lane port groups: (edge, part of the edge, port name patterns)
 PORT_GROUPS = {
@@ -235,7 +237,7 @@ def check_macros(design, cells, settings, misses):
         if component["place"][2] not in ("N", "FN"):
             misses.add("orientation", "%s is turned (%s); its M4 pins need a vertical edge" % (name, component["place"][2]))
 
-    # keep-outs: no cell within the halo of a macro, none in a pin gap
+    # keep-outs: no cell within the halo of a macro, none in a pin gap but the bank clock buffer and its taps
     keep_outs = [(name, (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)) for name, box in boxes.items()]
     keep_outs += [("blockage", numbers) for kind, numbers in design["blockages"] if kind == "PLACEMENT"]
     intruders = defaultdict(int)
@@ -244,7 +246,10 @@ def check_macros(design, cells, settings, misses):
         if component["master"] in MACROS or master is None or component["place"] is None:
             continue
         box = box_of(component, cells)
+        gap_cell = name.startswith(GAP_CELLS)
         for owner, keep_out in keep_outs:
+            if gap_cell and owner == "blockage":
+                continue
             if overlap(box, keep_out):
                 intruders[owner] += 1
                 break

@@ -1,6 +1,6 @@
 # kit views
 
-proc read_kit_views {vts macros {corner SS}} {
+proc read_kit_views {vts macros {corners SS}} {
   set platform $::env(PLATFORM_DIR)
   set suffix [dict create LVT L RVT R SLVT SL]
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -10,20 +10,37 @@ proc read_kit_views {vts macros {corner SS}} {
   foreach macro $macros {
     read_lef $platform/lef/$macro.lef
   }
-  foreach vt $vts {
-    foreach lib [list INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                   AO_${vt}_${corner}_nldm_211120.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib] {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
-    }
+
+  # one corner reads plainly; several are named, and each gets its own libraries
+  set options {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach macro $macros {
-    read_liberty $platform/lib/NLDM/$macro.lib
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    foreach vt $vts {
+      foreach lib [list INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                     AO_${vt}_${corner}_nldm_211120.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib] {
+        read_liberty {*}$options $platform/lib/NLDM/asap7sc7p5t_$lib
+      }
+    }
+    # the memory views are typical only and serve every corner
+    foreach macro $macros {
+      read_liberty {*}$options $platform/lib/NLDM/$macro.lib
+    }
   }
 }
 
+# The platform's wire values price clock wires at 51 ohm/um, nearly three times the M5 that clocks are routed on,
+# so stages past the tree price them as M5 again.
 proc load_constraints {sdc} {
   read_sdc $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::clock_wire_layer]} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
 }
 
 # queries
@@ -200,4 +217,144 @@ proc check_flow_rules {} {
   }
   check_power_grid -net VDD
   check_power_grid -net VSS
+}
+
+# clock tree helpers
+
+# Memory clock pins come off their nets before the tree is built, so that the tree builder does not put them
+# on a macro tree of their own, clocked apart from the registers that feed and read them.
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      lappend detached [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+      $iterm disconnect
+    }
+  }
+  puts "detached [llength $detached] macro clock pins"
+  return $detached
+}
+
+# Nets from a register's leaf up through the tree's buffers to the net that a clock gate or the port drives.
+proc clock_nets_up {leaf} {
+  set nets [list $leaf]
+  set net $leaf
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Each memory clock pin then joins the tree a few levels above the leaves, on its own clock (the port's or a
+# gate's), through a buffer of its own that pins standing together share, such as the two banks of a pair. The
+# memory is then clocked before the registers around it: its inputs have over 300 ps of setup slack, and its
+# 50 ps hold check would otherwise take about four buffers a pin. A pin near a register gets its buffer beside
+# that register, as does one far from every register and gap. A bank's clock pin sits at the top of its 84 um edge, where 85 um of M5 and two 25 fF pins would
+# cost over 100 ps, so its buffer stands in the short row at the top of the pair's pin gap.
+proc attach_macro_clocks {detached buffer_master levels_up {near 10.0}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+
+  # pins of one clock within the near distance of each other share a buffer
+  set groups {}
+  foreach entry $detached {
+    lassign $entry inst_name pin_name clock_net
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] gx gy gclock members
+      if {$gclock eq $clock_net && abs($gx - $x) + abs($gy - $y) <= [dbu $near]} {
+        lset groups $index [list $gx $gy $gclock [concat $members [list $iterm]]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y $clock_net [list $iterm]]
+    }
+  }
+
+  set added 0
+  foreach group $groups {
+    lassign $group pin_x pin_y clock_net members
+
+    # nearest register on the same clock
+    set best ""
+    set best_distance 1e18
+    foreach register [instances_of SDFH*] {
+      set leaf [[$register findITerm CLK] getNet]
+      if {$leaf eq "NULL"} continue
+      set location [$register getLocation]
+      set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+      if {$distance >= $best_distance} continue
+      set path [clock_nets_up $leaf]
+      if {[[lindex $path end] getName] ne $clock_net} continue
+      set best_distance $distance
+      set best $path
+      set best_location $location
+    }
+    if {$best eq ""} {
+      error "no register on $clock_net near the memory clock pins at [microns $pin_x] [microns $pin_y]"
+    }
+    set feed [lindex $best [expr {min($levels_up, [llength $best] - 1)}]]
+
+    set name "clkbuf_macro_[incr added]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set names {}
+    foreach iterm $members {
+      $iterm connect $net
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {[microns $best_distance] <= $near || ![place_in_gap $buffer $pin_x $pin_y]} {
+      $buffer setLocation {*}$best_location
+      $buffer setPlacementStatus PLACED
+    }
+    puts [format "%s from %s clocks %s" $name [$feed getName] [join $names " "]]
+  }
+  global_connect
+}
+
+# A cell in the row of a pin gap just under a point, after the row's first tap, in place of the fillers there;
+# 0 where no gap row stands there.
+proc place_in_gap {inst x y} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    if {![string match gap_row_* [$row getName]]} continue
+    set box [$row getBBox]
+    if {$x < [$box xMin] - [dbu 3.0] || $x > [$box xMax] + [dbu 3.0] || $y < [$box yMin] || $y > [$box yMax] + [dbu 1.0]} continue
+    foreach hold [$block getInsts] {
+      if {[string match "gap_hold_[string range [$row getName] 8 end]_*" [$hold getName]]} {
+        odb::dbInst_destroy $hold
+      }
+    }
+    $inst setOrient [$row getOrient]
+    set tap_width [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth]
+    $inst setLocation [expr {[$box xMin] + $tap_width}] [$box yMin]
+    $inst setPlacementStatus FIRM
+    return 1
+  }
+  return 0
+}
+
+proc report_clock_stage {file} {
+  report_clock_skew > $file
+  report_clock_latency >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_worst_slack -min >> $file
+  report_tns -min >> $file
 }

@@ -178,3 +178,108 @@ proc scan_stitch_chains {flops chains {band 5.0} {in scan_in} {out scan_out} {bu
   close $handle
   puts "scan: $total flops in chains $chains"
 }
+
+# The scan input that a net reaches, directly or through the buffers and inverters that repair put on it.
+proc scan_next_flop {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $found] > 1} {
+    error "net [$net getName] reaches [llength $found] scan inputs"
+  }
+  return [lindex $found 0]
+}
+
+# The flops of one chain, in order, traced from its scan_in port through the SI pins.
+proc scan_chain_flops {chain {in scan_in}} {
+  set path {}
+  set net [[[ord::get_db_block] findBTerm "$in\[$chain\]"] getNet]
+  while {[set next [scan_next_flop $net]] ne ""} {
+    lappend path $next
+    set net [[$next findITerm QN] getNet]
+  }
+  if {[llength $path] == 0} {
+    error "chain $chain: no flop behind $in\[$chain\]"
+  }
+  return $path
+}
+
+# Buffers and inverters left without a load by restitching.
+proc remove_unloaded_buffers {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [concat [instances_of BUF*] [instances_of INV*]] {
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set again 1
+    }
+  }
+  puts "removed $removed buffers and inverters without a load"
+}
+
+# After the clock tree, each chain is reordered so that the flops of one leaf of the tree follow each other,
+# leaves in the order in which the chain first met them. A shift step between two flops of one leaf sees almost
+# no skew, so hold repair pads only the steps between leaves. Members and ends of the chains stay.
+proc scan_order_by_leaf {chains {in scan_in} {out scan_out}} {
+  set block [ord::get_db_block]
+  set handle [open $::env(RESULTS_DIR)/scan_chains.txt w]
+  set steps 0
+  foreach chain $chains {
+    set path [scan_chain_flops $chain $in]
+    set leaves [dict create]
+    foreach inst $path {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set ordered [concat {*}[dict values $leaves]]
+    # back from scan_out through its buffers and inverters to the pin that the last flop drives
+    set last_net [[[lindex $path end] findITerm QN] getNet]
+    set net [[$block findBTerm "$out\[$chain\]"] getNet]
+    set out_driver ""
+    while {$out_driver eq ""} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV)x} [[[$driver getInst] getMaster] getName]]} {
+        error "chain $chain: $out\[$chain\] is not driven through buffers or inverters from its last flop"
+      }
+      set input [[$driver getInst] findITerm A]
+      if {[[$input getNet] getName] eq [$last_net getName]} {
+        set out_driver $input
+      }
+      set net [$input getNet]
+    }
+    set previous [[[lindex $path 0] findITerm SI] getNet]
+    foreach inst $ordered {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [term_net $inst QN]
+    }
+    $out_driver disconnect
+    $out_driver connect $previous
+    incr steps [expr {[dict size $leaves] - 1}]
+    puts $handle "chain $chain $in\[$chain\] $out\[$chain\] [llength $ordered]"
+    foreach inst $ordered {
+      puts $handle "  [$inst getName]"
+    }
+  }
+  close $handle
+  remove_unloaded_buffers
+  puts "scan: chains $chains reordered by clock leaf, $steps steps between leaves"
+}

@@ -3,7 +3,7 @@ design = "designs/rfft_lane.json"
 
 [files]
 synth = "build/rfft_lane/synth.v"
-def = "build/rfft_lane/place.def"
+def = "build/rfft_lane/final.def"
 gds = "build/rfft_lane/final.gds"
 
 [[mode]]

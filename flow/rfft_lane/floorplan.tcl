@@ -38,11 +38,16 @@ lassign [macro_size [lindex $banks 0]] bank_width bank_height
 set bank_row_width [expr {8 * $bank_width + 4 * $bank_gap}]
 set bank_row_x [expr {$width - $bank_row_width}]
 set bank_y [on_m4 [expr {$height - $bank_height}]]
+# The gaps carry wires only, but for one row at the height of the banks' clock pins (see below).
+set clock_pin_height 83.58
+set gap_row_y [expr {$row_height * floor(($bank_y + $clock_pin_height) / $row_height)}]
 for {set pair 0} {$pair < 4} {incr pair} {
   set x [expr {$bank_row_x + $pair * (2 * $bank_width + $bank_gap)}]
   place_fixed_macro [lindex $banks [expr {2 * $pair}]] $x $bank_y MY
   place_fixed_macro [lindex $banks [expr {2 * $pair + 1}]] [expr {$x + $bank_width + $bank_gap}] $bank_y R0
-  add_placement_blockage [expr {$x + $bank_width}] $bank_y [expr {$x + $bank_width + $bank_gap}] $height
+  add_placement_blockage [expr {$x + $bank_width}] $bank_y [expr {$x + $bank_width + $bank_gap}] $gap_row_y
+  add_placement_blockage [expr {$x + $bank_width}] [expr {$gap_row_y + $row_height}] \
+    [expr {$x + $bank_width + $bank_gap}] $height
 }
 
 # chirp buffers stacked on the west edge, pins east
@@ -50,13 +55,13 @@ set chirp [expect_instances fakeram7_256x34 2]
 lassign [macro_size [lindex $chirp 0]] chirp_width chirp_height
 set chirp_top [on_m4 [expr {$height - $chirp_height}]]
 place_fixed_macro [lindex $chirp 0] 0 $chirp_top MY
-place_fixed_macro [lindex $chirp 1] 0 [on_m4 [expr {$chirp_top - $chirp_height}]] MY
-set chirp_bottom [on_m4 [expr {$chirp_top - $chirp_height}]]
+set chirp_bottom [on_m4 [expr {$chirp_top - $stack_gap - $chirp_height}]]
+place_fixed_macro [lindex $chirp 1] 0 $chirp_bottom MY
 
 # window table under the chirp buffers on the west edge, pins east
 set window [expect_instances fakeram7_64x28 1]
 lassign [macro_size [lindex $window 0]] window_width window_height
-set window_y [on_m4 [expr {$chirp_bottom - $window_height}]]
+set window_y [on_m4 [expr {$chirp_bottom - $stack_gap - $window_height}]]
 place_fixed_macro [lindex $window 0] 0 $window_y MY
 
 # FFT delay memories back to back on the north edge, midway between chirp buffers and banks
@@ -83,6 +88,42 @@ place_pin_group [concat seq_tile_done seq_error scan_en [port_bits scan_in*] [po
 # rows, taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+
+# A bank's clock pin is at the top of its edge, 84 um from the band below. Each pin gap gets one short row at
+# that height, with a tap at each end, for the buffer that clocks the pair. Fillers hold its place until the
+# clock stage puts the buffer there.
+set filler [[ord::get_db] findMaster FILLER_ASAP7_75t_L]
+set filler_sites [expr {round([$filler getWidth] / [dbu $site_width])}]
+set gap_sites [expr {2 * round([[[ord::get_db] findMaster $tap_master] getWidth] / [dbu $site_width]) + $gap_buffer_sites}]
+set row_orient ""
+foreach row [[ord::get_db_block] getRows] {
+  if {[[$row getBBox] yMin] == [dbu $gap_row_y]} {
+    set row_orient [$row getOrient]
+    set row_site [$row getSite]
+  }
+}
+if {$row_orient eq ""} {
+  error "no row at $gap_row_y um to copy the orientation of"
+}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set centre [expr {$bank_row_x + $pair * (2 * $bank_width + $bank_gap) + $bank_width + $bank_gap / 2.0}]
+  set start [expr {$site_width * round(($centre - $gap_sites * $site_width / 2.0) / $site_width)}]
+  set row [odb::dbRow_create [ord::get_db_block] "gap_row_$pair" $row_site \
+    [dbu $start] [dbu $gap_row_y] $row_orient HORIZONTAL $gap_sites [dbu $site_width]]
+  foreach {name x} [list "gap_tap_${pair}_west" $start "gap_tap_${pair}_east" \
+                      [expr {$start + ($gap_sites - 2) * $site_width}]] {
+    set tap [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $tap_master] $name]
+    $tap setOrient $row_orient
+    $tap setLocation [dbu $x] [dbu $gap_row_y]
+    $tap setPlacementStatus FIRM
+  }
+  for {set index 0} {$index < $gap_buffer_sites / $filler_sites} {incr index} {
+    set hold [odb::dbInst_create [ord::get_db_block] $filler "gap_hold_${pair}_$index"]
+    $hold setOrient $row_orient
+    $hold setLocation [dbu [expr {$start + (2 + $index * $filler_sites) * $site_width}]] [dbu $gap_row_y]
+    $hold setPlacementStatus FIRM
+  }
+}
 
 # scan flops replace plain ones before the grid, so that they join the rails
 scan_replace_flops

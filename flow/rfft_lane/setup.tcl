@@ -7,22 +7,28 @@ set sdc constraints/rfft_lane.sdc
 # libraries; RVT only for cells that the RTL places, such as its clock gates
 set threshold_flavours {LVT SLVT RVT}
 set macro_masters {fakeram7_256x34 fakeram7_64x28 fakeregfile_64x64 fakeram_256x128}
-set corner SS
+# layout stages repair at the slow and fast corners; each view is written in a session with its corner alone
+set corners {SS FF}
 if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
+  set corners [list $corner]
 }
-read_kit_views $threshold_flavours $macro_masters $corner
+read_kit_views $threshold_flavours $macro_masters $corners
 
 # cells barred from repair; flops keep their scan twins, HB delay cells stay out with the other xp cells
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* SDFL* ICG*}
 
 # outline in sites and rows (0.054 x 0.270 um)
 set site asap7sc7p5t
-set lane_sites 3982
+set lane_sites 4031
 set lane_rows 376
 
 # macro rows
 set bank_gap 5.0
+# Macros stacked on the west edge stand apart, since a wire to a pin at the corner where two abut breaks M4 spacing.
+set stack_gap 1.0
+# sites of the clock buffer row in each pin gap, between its two taps
+set gap_buffer_sites 18
 set macro_halo 1.5
 set tap_distance 25
 set tap_master TAPCELL_ASAP7_75t_L
@@ -35,3 +41,30 @@ set pin_layer_vertical M5
 
 # scan
 set scan_chains 4
+
+# Clock tree in SLVT buffers from the pin at the middle of the south edge. LVT buffers gave 254 to 260 ps of
+# insertion, SLVT 267 ps derated with a skew aim of 20 ps, and 249 ps with 40, which lets the builder drop a level.
+set min_clock_layer M4
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_macro_buffer BUFx12f_ASAP7_75t_SL
+set clock_macro_levels 3
+set clock_wire_layer M5
+set clock_skew_aim 40
+set clock_cluster_size 32
+set clock_cluster_diameter 40
+
+# repair margins, ps: hold keeps room for the extracted wires of the route
+set setup_margin 10
+set hold_margin 5
+
+# global routing keeps a share of each layer for the detailed router
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15}
+
+# fill: decaps where they fit, plain fillers in the rest, of each threshold since the rows' implants follow their cells
+set fill_masters {}
+foreach flavour {L SL R} {
+  foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${kind}_ASAP7_75t_$flavour
+  }
+}

@@ -10,7 +10,11 @@ if {$stage ne "place" && $stage ne "floorplan"} {
   set ::clock_tree_built 1
   load_constraints $sdc
 }
-estimate_parasitics -placement
+if {[file exists $results/$stage.spef]} {
+  read_spef $results/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set name [string tolower $corner]
 write_timing_model -library_name rfft_lane_$name $results/rfft_lane_$name.lib
