@@ -73,7 +73,7 @@
     "data": [
       "tests/cases/vectors"
     ],
-    "seconds": 30,
+    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=burst_end",
@@ -84,7 +84,9 @@
       "+test=fabric_reset",
       "+test=overrun",
       "+test=framing",
-      "+test=config"
+      "+test=config",
+      "+test=realign",
+      "+test=ready_queue"
     ],
     "timescale": "1ns/1ps"
   },

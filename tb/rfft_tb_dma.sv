@@ -37,6 +37,7 @@ module rfft_tb_dma
   localparam int KIND_TILE = 0;
   localparam int KIND_DUPLICATE = 1;
   localparam int KIND_MANUAL = 2;
+  localparam int KIND_DIRECT = 3;
 
   localparam int TILE_FREE = 0;
   localparam int TILE_DRAIN = 1;
@@ -95,8 +96,8 @@ module rfft_tb_dma
   int       wait_cycles;
   bit       lane_full [LANES];
   int       last_wait [LANES];
-  int       active [$];
-  int       active_index;
+  int       slot_lane [3];
+  int       slot_index;
   int       burst_left;
   int       round_robin;
   int       random_lane;
@@ -114,6 +115,20 @@ module rfft_tb_dma
   bit     reset_seen;
   bit     reset_flushed;
   int     response_lanes [$];
+
+  // order and ready checks
+  int     order_history [$];
+  int     order_run_lane;
+  int     order_run_length;
+  int     order_checked;
+  int     queue_bound [LANES];
+  longint reset_sample_edge;
+  bit     ready_held_low;
+  bit     ready_checking;
+  bit     previous_waited;
+  int     previous_lane;
+  longint ready_checks;
+  longint ready_required;
 
   bit trace;
   bit trace_cycles;
@@ -146,8 +161,10 @@ module rfft_tb_dma
       jobs[lane].delete();
       pending[lane].delete();
     end
-    active.delete();
-    active_index = 0;
+    for (int slot = 0; slot < 3; slot++)
+      slot_lane[slot] = -1;
+    order_history.delete();
+    slot_index = 0;
     burst_left = burst_length;
     random_left = 0;
   endfunction
@@ -178,6 +195,14 @@ module rfft_tb_dma
     round_robin = 0;
     tag_counter = 0;
     manual_requested = 0;
+    order_checked = 0;
+    reset_sample_edge = -1;
+    ready_held_low = 0;
+    ready_checking = 0;
+    previous_waited = 0;
+    previous_lane = 0;
+    ready_checks = 0;
+    ready_required = 0;
     manual_answered = 0;
     reset_conversions = 0;
     reset_seen = 0;
@@ -187,6 +212,7 @@ module rfft_tb_dma
       pace_next[lane] = 0;
       hold_last_next[lane] = 0;
       requests_accepted[lane] = 0;
+      queue_bound[lane] = 0;
       responses_taken[lane] = 0;
       lane_full[lane] = 0;
       last_wait[lane] = 0;
@@ -273,6 +299,20 @@ module rfft_tb_dma
     manual_requested++;
   endfunction
 
+  // a tracked read of one vector of a held tile, outside the tile's own order
+  function automatic void add_direct(int lane, int tile, int chan, int bin);
+    request_t request;
+    request.kind = KIND_DIRECT;
+    request.lane = lane;
+    request.tile = tile;
+    request.code = chan*128 + bin;
+    request.last = 0;
+    request.error = 0;
+    request.tracked = 1;
+    request.tag = 0;
+    manual.push_back(request);
+  endfunction
+
   function automatic int outstanding();
     int total;
     total = manual.size() + (presenting ? 1 : 0);
@@ -335,15 +375,45 @@ module rfft_tb_dma
     return request;
   endfunction
 
-  function automatic bit lane_in_active(int lane);
-    foreach (active[index])
-      if (active[index] == lane)
+  function automatic bit lane_in_slot(int lane);
+    for (int slot = 0; slot < group_size; slot++)
+      if (slot_lane[slot] == lane)
         return 1;
     return 0;
   endfunction
 
+  function automatic bit order_allows(int lane);
+    int count;
+    if (order_history.size() != 0 && order_run_lane == lane && order_run_length >= 4)
+      return 0;
+    count = 0;
+    for (int index = (order_history.size() > 11) ? order_history.size() - 11 : 0; index < order_history.size(); index++)
+      if (order_history[index] == lane)
+        count++;
+    return count < 4;
+  endfunction
+
+  function automatic int bursts_left(int lane);
+    return (order[lane][jobs[lane][0]].size() + burst_length - 1) / burst_length;
+  endfunction
+
+  // the lane outside the slots that the order rule allows next and that has the most work left
+  function automatic int next_slot_lane();
+    int lane;
+    int best;
+    best = -1;
+    for (int step = 0; step < LANES; step++) begin
+      lane = (round_robin + step) % LANES;
+      if (lane_has_request(lane) && !lane_in_slot(lane) && order_allows(lane) &&
+          (best < 0 || bursts_left(lane) > bursts_left(best)))
+        best = lane;
+    end
+    return best;
+  endfunction
+
   function automatic bit choose(output request_t request);
     int lane;
+    int best;
     int available [$];
 
     if (manual.size() != 0) begin
@@ -352,23 +422,28 @@ module rfft_tb_dma
     end
 
     case (policy)
+      // worst order of the interface, three lanes at a time and four requests to each in turn. At the start
+      // of its burst a slot hands over to a lane outside with more work left, so the lanes finish together.
+      // Fixed groups of three drained one after the other would leave the last two of eight lanes to
+      // alternate, which the rule forbids.
       POLICY_WORST: begin
-        for (int step = 0; step < LANES && active.size() < group_size; step++) begin
-          lane = (round_robin + step) % LANES;
-          if (lane_has_request(lane) && !lane_in_active(lane)) begin
-            active.push_back(lane);
-            round_robin = (lane + 1) % LANES;
+        for (int step = 0; step < group_size; step++) begin
+          lane = slot_lane[slot_index];
+          if (burst_left == burst_length) begin
+            if (lane >= 0 && !lane_has_request(lane))
+              lane = -1;
+            best = next_slot_lane();
+            if (lane < 0 || (best >= 0 && bursts_left(best) > bursts_left(lane)))
+              lane = best;
+            slot_lane[slot_index] = lane;
+            if (lane >= 0)
+              round_robin = (lane + 1) % LANES;
           end
-        end
-        for (int step = 0; step < active.size(); step++) begin
-          if (active_index >= active.size())
-            active_index = 0;
-          lane = active[active_index];
-          if (lane_has_request(lane)) begin
+          if (lane >= 0 && lane_has_request(lane) && order_allows(lane)) begin
             request = lane_request(lane);
             return 1;
           end
-          active_index++;
+          slot_index = (slot_index + 1) % group_size;
           burst_left = burst_length;
         end
         return 0;
@@ -406,6 +481,30 @@ module rfft_tb_dma
     endcase
   endfunction
 
+  // the order rule for full rate: at most four requests in a row to one lane, and at most four of any twelve
+  function automatic void check_order(int lane);
+    int count;
+    if (order_history.size() != 0 && lane == order_run_lane) begin
+      order_run_length++;
+    end else begin
+      order_run_lane = lane;
+      order_run_length = 1;
+    end
+    order_history.push_back(lane);
+    if (order_history.size() > 12)
+      void'(order_history.pop_front());
+    count = 0;
+    foreach (order_history[index])
+      if (order_history[index] == lane)
+        count++;
+    order_checked++;
+    if (order_run_length > 4)
+      fail($sformatf("DMA order: %0d requests in a row to lane %0d, the rule allows four", order_run_length, lane));
+    else if (count > 4)
+      fail($sformatf("DMA order: %0d of the last %0d requests to lane %0d, the rule allows four of twelve", count,
+                     order_history.size(), lane));
+  endfunction
+
   // bookkeeping when a request transfers
   function automatic void commit(request_t request);
     int tile;
@@ -416,7 +515,7 @@ module rfft_tb_dma
     tag_counter = (tag_counter + 1) % 256;
     requests_accepted[lane]++;
 
-    if (request.kind != KIND_MANUAL) begin
+    if (request.kind == KIND_TILE || request.kind == KIND_DUPLICATE) begin
       if (request.kind == KIND_TILE) begin
         void'(order[lane][tile].pop_front());
         issued_codes[lane][tile].push_back(request.code);
@@ -428,18 +527,11 @@ module rfft_tb_dma
       next_cycle[lane][tile] = cycle + pace[lane][tile];
     end
 
-    if (policy == POLICY_WORST && request.kind != KIND_MANUAL) begin
+    if (policy == POLICY_WORST && (request.kind == KIND_TILE || request.kind == KIND_DUPLICATE)) begin
+      check_order(lane);
       burst_left--;
-      if (order[lane][tile].size() == 0 && request.kind == KIND_TILE) begin
-        foreach (active[index]) begin
-          if (active[index] == lane) begin
-            active.delete(index);
-            break;
-          end
-        end
-        burst_left = burst_length;
-      end else if (burst_left == 0) begin
-        active_index++;
+      if (order[lane][tile].size() == 0 || burst_left == 0) begin
+        slot_index = (slot_index + 1) % group_size;
         burst_left = burst_length;
       end
     end
@@ -697,6 +789,62 @@ module rfft_tb_dma
         end
       end
     end
+  end
+
+  // noc_req_ready against the table of the interface, every cycle. A request leaves its lane's queue before
+  // its response exists, so requests taken less responses taken bound each queue from above, and wherever
+  // that bound leaves room, ready must be high. From the second edge after the first one that samples rst_n
+  // low, ready must stay low until the core leaves reset.
+  always @(negedge clk) begin
+    bit valid_now;
+    bit ready_now;
+    bit room_all;
+    bit required;
+
+    if (rst_n !== 1'b1 && reset_sample_edge < 0)
+      reset_sample_edge = cycle + 1;
+    if (reset_sample_edge >= 0 && cycle >= reset_sample_edge + 2 && !ready_held_low) begin
+      ready_held_low = 1;
+      ready_checking = 1;
+    end
+    valid_now = (noc_req_valid === 1'b1);
+    ready_now = (noc_req_ready === 1'b1);
+
+    if (ready_held_low) begin
+      if (ready_now && rst_n !== 1'b1) begin
+        fail("noc_req_ready high while rst_n is low");
+      end else if (ready_now) begin
+        ready_held_low = 0;
+        reset_sample_edge = -1;
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        queue_bound[lane] = 0;
+    end else if (ready_checking) begin
+      room_all = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (queue_bound[lane] >= 4)
+          room_all = 0;
+      required = previous_waited ? (queue_bound[previous_lane] < 4) : room_all;
+      ready_checks++;
+      if (required) begin
+        ready_required++;
+        if (!ready_now)
+          fail($sformatf("noc_req_ready low after a cycle in which %s, with at most %0d requests in %s queue",
+                         previous_waited ? $sformatf("a request to lane %0d waited", previous_lane) :
+                         "no request waited", previous_waited ? queue_bound[previous_lane] : 3,
+                         previous_waited ? "that lane's" : "any lane's"));
+      end
+    end
+
+    // this cycle's transfers
+    if (!ready_held_low) begin
+      if (valid_now && ready_now)
+        queue_bound[noc_req_lane]++;
+      if (noc_rsp_valid === 1'b1 && noc_rsp_ready === 1'b1 && queue_bound[noc_rsp_lane] > 0)
+        queue_bound[noc_rsp_lane]--;
+    end
+    previous_waited = valid_now && !ready_now;
+    previous_lane = noc_req_lane;
   end
 
 endmodule

@@ -53,6 +53,7 @@ module rfft_tb_ingest
 
   // restart after a core reset
   int     restart_state;
+  bit     restart_keeps_stream;
   longint restart_cycle;
   event   core_restarted;
 
@@ -61,13 +62,8 @@ module rfft_tb_ingest
       busy[lane] = 0;
       position[lane] = 0;
       idle_left[lane] = 0;
-      chirp_open[lane] = 0;
-      chirp_count[lane] = 0;
-      channels_seen[lane] = '0;
-      first_sample_cycle[lane] = -1;
-      last_sample_cycle[lane] = -1;
-      samples_sent[lane] = 0;
     end
+    clear_framing();
   endfunction
 
   initial begin
@@ -77,6 +73,7 @@ module rfft_tb_ingest
     ing_chan = '0;
     ing_frame_end = '0;
     restart_state = 0;
+    restart_keeps_stream = 0;
     clear_state();
   end
 
@@ -114,13 +111,13 @@ module rfft_tb_ingest
       schedule[lane].push_back(item);
   endfunction
 
-  function automatic void add_stray(int lane, int samples, bit later = 0);
+  function automatic void add_stray(int lane, int samples, bit later = 0, int end_index = -1);
     item_t item;
     item.kind = ITEM_STRAY;
     item.chirp = 1;
     item.chan = 0;
     item.length = 0;
-    item.end_index = -1;
+    item.end_index = end_index;
     item.count = samples;
     item.gap_percent = 0;
     if (later)
@@ -139,6 +136,25 @@ module rfft_tb_ingest
   // the next program starts in the first cycle in which the core is out of reset
   function automatic void arm_restart();
     restart_state = 1;
+    restart_keeps_stream = 0;
+  endfunction
+
+  // the stream runs on through the core reset, and the lanes see it from their first cycle out of reset as if
+  // it started there, so the framing model starts afresh in that cycle
+  function automatic void arm_realign();
+    restart_state = 1;
+    restart_keeps_stream = 1;
+  endfunction
+
+  function automatic void clear_framing();
+    for (int lane = 0; lane < lanes; lane++) begin
+      chirp_open[lane] = 0;
+      chirp_count[lane] = 0;
+      channels_seen[lane] = '0;
+      first_sample_cycle[lane] = -1;
+      last_sample_cycle[lane] = -1;
+      samples_sent[lane] = 0;
+    end
   endfunction
 
   // bench model of the framing rules: a channel counts as received when a chirp of it completes, in the frame
@@ -285,7 +301,13 @@ module rfft_tb_ingest
           restart_state = 2;
       end
       2: begin
-        if (core_ready) begin
+        if (core_ready && restart_keeps_stream) begin
+          clear_framing();
+          clear_epoch();
+          restart_cycle = cycle;
+          restart_state = 0;
+          ->core_restarted;
+        end else if (core_ready) begin
           for (int lane = 0; lane < lanes; lane++) begin
             schedule[lane] = next_schedule[lane];
             next_schedule[lane].delete();

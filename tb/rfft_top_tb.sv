@@ -230,6 +230,7 @@ module rfft_top_tb;
       "workload": watchdog_ns = 90000;
       "overrun": watchdog_ns = 90000;
       "backpressure": watchdog_ns = 90000;
+      "realign": watchdog_ns = 90000;
       default: watchdog_ns = 70000;
     endcase
     #(watchdog_ns);
@@ -664,7 +665,7 @@ module rfft_top_tb;
         program_window(lane, TABLE_BASE);
   endtask
 
-  task automatic pulse_core_reset(int cycles);
+  task automatic lower_core_reset();
     @(posedge clk);
     #(DRIVE_DELAY);
     rst_n <= 0;
@@ -672,6 +673,10 @@ module rfft_top_tb;
     core_reset_rise = cycle + 1000000;
     core_reset_state = 1;
     @(negedge clk);
+  endtask
+
+  task automatic pulse_core_reset(int cycles);
+    lower_core_reset();
     u_ingest.arm_restart();
     repeat (cycles) @(posedge clk);
     #(DRIVE_DELAY);
@@ -1469,12 +1474,13 @@ module rfft_top_tb;
       fail("irq_error low with IRQ_STATUS.ERROR set and enabled");
   endtask
 
-  // 9: framing errors, two cases in lane 0, two in lane 1 and one in lane 2, with lane 3 clean
+  // 9: framing errors, two cases in each of lanes 0 to 2, with lane 3 clean
   localparam int CASE_CUT = 0;
   localparam int CASE_STRAY = 1;
   localparam int CASE_DUPLICATE = 2;
   localparam int CASE_EARLY_END = 3;
   localparam int CASE_THREE_CHANNELS = 4;
+  localparam int CASE_STRAY_END = 5;
 
   function automatic void add_framing_case(int lane, int slot, int kind);
     int chan;
@@ -1507,6 +1513,14 @@ module rfft_top_tb;
         CASE_EARLY_END:
           u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan, 256, (index == 3) ? 199 : -1);
 
+        // the frame end on a stray sample after the fourth chirp, so the period stays open until the next
+        // period's first chirp
+        CASE_STRAY_END: begin
+          u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan);
+          if (index == 3)
+            u_ingest.add_stray(lane, 1, 0, 0);
+        end
+
         // three channels
         default:
           if (index < 3)
@@ -1519,7 +1533,7 @@ module rfft_top_tb;
     int counts [LANES];
     int periods [$];
     int none [$];
-    int expected_framing [LANES] = '{4, 2, 2, 0, 0, 0, 0, 0};
+    int expected_framing [LANES] = '{4, 2, 3, 0, 0, 0, 0, 0};
     logic [31:0] value;
 
     bring_up();
@@ -1540,6 +1554,8 @@ module rfft_top_tb;
           add_framing_case(lane, slot, CASE_THREE_CHANNELS);
         else if (lane == 2 && slot == 3)
           add_framing_case(lane, slot, CASE_EARLY_END);
+        else if (lane == 2 && slot == 7)
+          add_framing_case(lane, slot, CASE_STRAY_END);
         else
           add_frame(lane, 0, slot);
       end
@@ -1875,6 +1891,236 @@ module rfft_top_tb;
     check_top(0, 0, 0, 32'h0, 8'h00);
   endtask
 
+  // 11: the core leaves reset inside a frame of a running stream, and later one lane loses a chirp
+  localparam int COUNTER_BURST = 2100;
+  localparam int REALIGN_FRAMES = 24;
+  localparam int REALIGN_SAMPLE = 100;
+  localparam int LOST_FRAME = 10;
+
+  // one word of every bank whose bit 127 is set, read through the debug registers
+  task automatic debug_banks(int lane, int period);
+    int chirp;
+    int slot;
+    int chan;
+    int group;
+    bit found;
+    for (int bank = 0; bank < 8; bank++) begin
+      found = 0;
+      for (int index = 0; index < 1024 && !found; index++) begin
+        group = (index + 5 * lane + 3 * bank) % 32;
+        chan = (index / 32) % 4;
+        slot = (bank - group + 64) % 8;
+        chirp = sent_chirp[lane][period][slot][chan];
+        if (chirp >= 0 && bins_base[chirp*128 + group + 96][31]) begin
+          debug_read(lane, period, chan, group, slot);
+          found = 1;
+        end
+      end
+      if (!found)
+        fail($sformatf("bench: no word of lane %0d bank %0d with bit 127 set in period %0d", lane, bank, period));
+    end
+  endtask
+
+  task automatic test_realign();
+    int counts [LANES];
+    int periods [$];
+    logic [31:0] value;
+    longint stream_start;
+    int chirp;
+    bit [7:0] waiting;
+
+    bring_up();
+
+    // every sample of this burst starts a chirp and ends a frame in lane 0, so both counters pass bit 11
+    for (int index = 0; index < COUNTER_BURST; index++)
+      u_ingest.add_chirp(0, index % CHIRPS, index % 4, 1, 0);
+    program_windows();
+    wait_ingest(4 * COUNTER_BURST);
+    register_expect(CHIRP_COUNT, 32'(COUNTER_BURST), "CHIRP_COUNT after the burst of chirp starts");
+    register_expect(FRAME_COUNT, 32'(COUNTER_BURST), "FRAME_COUNT after the burst of frame ends");
+    register_expect(lane_register(0, FRAMING_ERRORS), 32'(framing_expected[0]), "lane 0 FRAMING_ERRORS after the burst");
+    register_read(lane_register(0, LANE_STATUS), value);
+    if (value[31:16] !== 16'(COUNTER_BURST))
+      fail($sformatf("lane 0 LANE_STATUS frame count %0d after the burst, expected %0d", value[31:16], COUNTER_BURST));
+
+    // the stream starts while the core is in reset, with channels 0 to 3 in turn, and lane 7 loses channel 1
+    // of frame 10 (cut after 100 samples), in period 1 of the lanes
+    lower_core_reset();
+    u_ingest.arm_realign();
+    repeat (4) @(posedge clk);
+    #(DRIVE_DELAY);
+    stream_start = cycle;
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int frame = 0; frame < REALIGN_FRAMES; frame++) begin
+        for (int chan = 0; chan < channels; chan++) begin
+          chirp = chirp_of(0, lane, frame / 8, frame % 8, chan);
+          if (lane == 7 && frame == LOST_FRAME && chan == 1) begin
+            u_ingest.add_chirp(lane, chirp, chan, 100);
+            u_ingest.add_idle(lane, 156);
+          end else begin
+            u_ingest.add_chirp(lane, chirp, chan, 256, (chan == 3) ? 255 : -1);
+          end
+        end
+      end
+    end
+
+    // the core's first cycle is the seventh after the release, at sample 100 of channel 1
+    core_reset_exact = 1;
+    while (cycle < stream_start + 256 + REALIGN_SAMPLE - RESET_RELEASE_EDGES)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n <= 1;
+    core_reset_rise = cycle;
+    wait_restart(100);
+    if (u_ingest.restart_cycle != stream_start + 256 + REALIGN_SAMPLE)
+      fail($sformatf("bench: the core left reset at sample %0d of the stream, planned %0d",
+                     u_ingest.restart_cycle - stream_start, 256 + REALIGN_SAMPLE));
+    u_dma.policy = u_dma.POLICY_FAST;
+    poll_enable = 1;
+
+    // the first complete chirp of every lane is channel 2
+    while (frames_sent[0] < 1)
+      @(posedge clk);
+    for (int lane = 0; lane < lanes; lane++)
+      if (sent_chirp[lane][0][0][0] >= 0 || sent_chirp[lane][0][0][1] >= 0 || sent_chirp[lane][0][0][2] < 0 ||
+          sent_chirp[lane][0][0][3] < 0)
+        fail($sformatf("bench: lane %0d frame 0 does not start with channel 2", lane));
+
+    // period 1 closed: held in lanes 0 to 6, dropped in lane 7, so no tile is complete in all lanes
+    while (frames_sent[7] < 16)
+      @(posedge clk);
+    repeat (1500) @(posedge clk);
+    register_expect(TILE_COUNT, 32'h0, "TILE_COUNT with period 1 dropped in lane 7");
+    register_expect(lane_register(7, DROPPED_TILES), 32'h2, "lane 7 DROPPED_TILES after period 1");
+    register_expect(lane_register(6, DROPPED_TILES), 32'h1, "lane 6 DROPPED_TILES after period 1");
+
+    // debug reads of period 1 in lanes 0 to 6, while period 2 streams in
+    waiting = 8'h7f;
+    for (int step = 0; step < TILE_PERIOD && waiting != 0; step++) begin
+      @(posedge clk);
+      for (int lane = 0; lane < 7; lane++)
+        if (u_dma.tile_state[lane][1] != 0)
+          waiting[lane] = 0;
+    end
+    if (waiting != 0)
+      fail($sformatf("lanes 0x%02h did not report period 1", waiting));
+    for (int lane = 0; lane < 7; lane++)
+      debug_banks(lane, 1);
+
+    // period 2 in every lane, and the debug words of lane 7 from it
+    wait_ingest(2 * TILE_PERIOD);
+    for (int step = 0; step < TILE_PERIOD && u_dma.tile_state[7][0] == 0; step++)
+      @(posedge clk);
+    debug_banks(7, 2);
+    counts = '{2, 2, 2, 2, 2, 2, 2, 1};
+    wait_delivered(counts, TILE_PERIOD);
+    wait_quiet(1000);
+    stop_polling();
+
+    for (int lane = 0; lane < lanes; lane++) begin
+      if (lane == 7)
+        periods = '{2};
+      else
+        periods = '{1, 2};
+      check_delivered(lane, periods);
+      foreach (periods[index])
+        check_all_matched(lane, periods[index]);
+      check_lane(lane, FRAMING | DROPPED, (lane == 7) ? 2 : 1, framing_expected[lane], 0, REALIGN_FRAMES);
+    end
+    check_top(1, lane0_frames, lane0_chirps_started, 32'h3, 8'hff);
+  endtask
+
+  // 12: a full request queue in lane 1 holds back its own requests only
+  task automatic test_ready_queue();
+    int counts [LANES];
+    int periods [$];
+    int none [$];
+    int taken;
+    longint start;
+
+    bring_up();
+    program_windows(8'h03);
+    u_dma.policy = u_dma.POLICY_FAST;
+    u_dma.lane_mask = '0;
+    poll_enable = 1;
+    add_period(0, 0);
+    add_period(1, 0);
+    for (int step = 0; step < 2 * TILE_PERIOD && (u_dma.tile_state[0][0] != 1 || u_dma.tile_state[1][0] != 1); step++)
+      @(posedge clk);
+    if (u_dma.tile_state[0][0] != 1 || u_dma.tile_state[1][0] != 1)
+      fail("lanes 0 and 1 did not report their first tile");
+
+    // requests to lane 1 one at a time with noc_rsp_ready low, until ready stays low after one
+    u_dma.ready_mode = u_dma.READY_NEVER;
+    u_dma.probe = 1;
+    taken = 0;
+    for (int index = 0; index < 64 && !u_dma.lane_full[1]; index++) begin
+      u_dma.add_direct(1, 0, index % 4, 3 * index);
+      while (!u_dma.lane_full[1] && (u_dma.manual.size() != 0 || u_dma.presenting || u_dma.checking))
+        @(posedge clk);
+    end
+    taken = u_dma.requests_accepted[1];
+    if (!u_dma.lane_full[1])
+      fail("lane 1 kept taking requests with noc_rsp_ready low");
+    else if (taken < 4)
+      fail($sformatf("lane 1 took %0d requests with noc_rsp_ready low, its queue holds four", taken));
+    $display("lane 1 took %0d requests before noc_req_ready stayed low", taken);
+
+    // a request to lane 0 waits one cycle, since ready follows the room of every lane after an idle cycle
+    u_dma.probe = 0;
+    u_dma.add_direct(0, 0, 2, 17);
+    for (int step = 0; step < 50 && u_dma.requests_accepted[0] == 0; step++)
+      @(posedge clk);
+    if (u_dma.requests_accepted[0] != 1)
+      fail("the request to lane 0 was held back by the full lane 1");
+    else if (u_dma.last_wait[0] != 1)
+      fail($sformatf("the request to lane 0 waited %0d cycles with lane 1 full, expected one", u_dma.last_wait[0]));
+
+    // a request to the full lane 1 waits until its responses drain
+    u_dma.add_direct(1, 0, 3, 99);
+    repeat (300) @(posedge clk);
+    if (u_dma.requests_accepted[1] != taken)
+      fail("a request to the full lane 1 was taken while its responses were held back");
+    if (!u_dma.presenting || u_dma.presented.lane != 1)
+      fail("bench: the request to lane 1 is not waiting");
+    start = cycle;
+    u_dma.ready_mode = u_dma.READY_ALWAYS;
+    for (int step = 0; step < 200 && u_dma.requests_accepted[1] == taken; step++)
+      @(posedge clk);
+    if (u_dma.requests_accepted[1] != taken + 1)
+      fail("the request to lane 1 was not taken after its responses drained");
+    else
+      $display("the request to lane 1 was taken %0d cycles after noc_rsp_ready rose", cycle - start);
+    wait_quiet(1000);
+    for (int lane = 0; lane < lanes; lane++)
+      if (u_dma.requests_accepted[lane] != u_dma.responses_taken[lane])
+        fail($sformatf("lane %0d: %0d requests taken, %0d responses", lane, u_dma.requests_accepted[lane],
+                       u_dma.responses_taken[lane]));
+
+    // the two tiles then drain whole
+    for (int lane = 0; lane < lanes; lane++)
+      u_dma.lane_full[lane] = 0;
+    u_dma.lane_mask = 8'h03;
+    counts = '{1, 1, 0, 0, 0, 0, 0, 0};
+    wait_delivered(counts, TILE_PERIOD);
+    wait_quiet(1000);
+    stop_polling();
+
+    periods = '{0};
+    for (int lane = 0; lane < lanes; lane++) begin
+      if (lane < 2) begin
+        check_delivered(lane, periods);
+        check_all_matched(lane, 0);
+        check_lane(lane, 0, 0, 0, 0, 8);
+      end else begin
+        check_delivered(lane, none);
+      end
+      if (u_dma.error_responses[lane] != 0)
+        fail($sformatf("lane %0d: %0d error responses", lane, u_dma.error_responses[lane]));
+    end
+    check_top(0, 8, 32, 32'h0, 8'h00);
+  endtask
+
   // each test runs in its own process, which keeps the compiled bench small
   event start_test;
   bit   test_finished = 0;
@@ -1884,6 +2130,7 @@ module rfft_top_tb;
     case (test)
       "workload", "burst_end", "gaps", "backpressure", "full_scale": ;
       "core_reset", "fabric_reset", "overrun", "framing", "config": ;
+      "realign", "ready_queue": ;
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (failures != 0)
@@ -1970,6 +2217,22 @@ module rfft_top_tb;
     end
   end
 
+  initial begin
+    @(start_test);
+    if (test == "realign") begin
+      test_realign();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test == "ready_queue") begin
+      test_ready_queue();
+      test_finished = 1;
+    end
+  end
+
   // run
   initial begin
     string vectors;
@@ -2017,6 +2280,8 @@ module rfft_top_tb;
     ->start_test;
     wait (test_finished);
     $display("test %s done at %0d core cycles, %0d AHB transfers, %0d polls", test, cycle, u_ahb.accesses, polls);
+    $display("noc_req_ready checked in %0d cycles, required high in %0d; %0d requests checked against the order rule",
+             u_dma.ready_checks, u_dma.ready_required, u_dma.order_checked);
     if (passed())
       $display("BENCH PASS");
     else
