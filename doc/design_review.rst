@@ -146,7 +146,8 @@ so.
      - Serious
      - The interface adds "at most four of any twelve consecutive requests to one lane". The review's search over
        all orders that the rule allows found at least 0.75 vectors a cycle with the registered ready.
-     - ``+test=workload`` with three lanes at a time, four requests each in turn, the worst order of the rule.
+     - ``+test=workload`` with three lanes at a time, four requests each in turn, the worst order of the rule
+       (see DR-22).
    * - DR-18
      - In the first cycle of a core reset the registered ``noc_req_ready`` still holds its value from the cycle
        before, so a request can transfer into queues that the reset is clearing.
@@ -155,3 +156,54 @@ so.
        the review of DR-16.
      - ``+test=core_reset`` with ``noc_req_valid`` held high across the reset: ``noc_req_ready`` low in every
        reset cycle.
+   * - DR-19
+     - Tile periods counted from each lane's own chirps stay offset after a core reset that ends in mid-frame
+       (the first tile mixes chirps 21 to 28 of two channels with 22 to 29 of the others), and a lane that
+       loses one chirp stays a chirp behind the other seven, without an error. Found by a second review of the
+       plan.
+     - Serious
+     - The period is the frame count divided by eight, and ``ing_frame_end`` advances the frame count in
+       every lane, so the first period after a mid-frame reset is incomplete and dropped, and a lane that loses
+       a chirp drops that period only. The interface states that periods count from the end of the core reset.
+     - ``+test=realign``: reset released in mid-frame with channel 2 first, period 0 dropped in every lane,
+       lane 7 alone loses a chirp in period 1, all eight lanes report period 2 with the model's data.
+   * - DR-20
+     - With the top's registers balanced to the lanes' register arrival (about 560 ps), NoC outputs counted
+       from the clock port would need their data at the pin by 520 ps, before the register is clocked. Found
+       by a second review of the plan.
+     - Serious
+     - The specification counts the top port budgets from the mean clock arrival at the top's registers, as
+       the sign-off convention does, so the NoC and front-end registers are balanced to the same arrival. The
+       port registers stay on the balanced tree.
+     - Sign-off timing of the routed top with the built tree: port budgets, and registers on port paths
+       within the bound of the mean arrival (check ``clocks``).
+   * - DR-21
+     - A ``noc_req_ready`` registered from the previous request's lane can accept a request for a full lane,
+       and one that waits for room in every lane lets one busy lane block the rest. Found by a second review
+       of the plan.
+     - Serious
+     - Covered by DR-16: after a transfer or an idle cycle ready needs room in every lane, after a waiting
+       cycle only in the waiting request's lane, so a request never enters a full queue and a request to
+       another lane waits one cycle at most. The single-bit port of the plan stays.
+     - ``+test=ready_queue`` (lane 1 full under back-pressure, a lane-0 request waits one cycle, nothing lost),
+       and a check of the ``noc_req_ready`` table in every run. The check fails on a read merge that waits for
+       room in all lanes.
+   * - DR-22
+     - The plan's rule "at most four requests in a row to one lane" allows 0,0,0,0,1 repeated, which serves
+       five vectors in 16 cycles against the eight needed, so tiles drop. A bench whose DMA takes four in a
+       row around all eight lanes passes while a legal DMA loses data. Found by a second review of the plan.
+     - Serious
+     - Covered by DR-17: at most four of any twelve consecutive requests to one lane, which 0,0,0,0,1
+       breaks. The bench's DMA model, which had given one lane 16 and 32 requests in a row, now issues the
+       rule's worst order.
+     - ``+test=workload`` with three lanes at a time, four requests each in turn, and a check of the order
+       on every request; the check fails on 0,0,0,0,1 repeated.
+   * - DR-23
+     - With both resets at their two-cycle minimum from power-up, the core first samples the fabric's request
+       register while that still holds its power-up value, so the core can leave reset and serve an access
+       that the fabric never made. Found by the four-state reset simulation of the placed top, not by the
+       review.
+     - Serious
+     - The interface adds a power-up rule: ``rst_n`` stays low until ``hresetn`` has been low at three
+       rising edges of ``hclk``. A reset of one domain alone is unchanged.
+     - Four-state reset simulation of the top netlist (``make check-reset-top``) with the rule's sequence.
