@@ -28,3 +28,6 @@ equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
 
 # $(SIMULATE) FILE_LIST TOP SEED [PLUSARGS]: four-state run without timing, for the gate-level checks
 SIMULATE := tools/simulate.sh
+
+# The lane's abstract keeps the shapes near its edge, by an option of the layout tool's own.
+export LANE_ABSTRACT := tools/lane_abstract.tcl
