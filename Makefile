@@ -11,8 +11,10 @@ TOP := build/rfft_top
 
 include tools/tools.mk
 include mk/model.mk
+include mk/checks.mk
 
-.PHONY: synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top
+.PHONY: clock-top route-top final-top gds-top
+.PHONY: synth-lane floorplan-lane place-lane clock-lane route-lane final-lane gds-lane views-lane synth-top floorplan-top place-top
 .PHONY: ci-flow equivalence-lane check-floorplan check-floorplan-selftest clean FORCE
 
 # Sources of a file list: every line but comments and +options.
@@ -58,13 +60,59 @@ $(LANE)/place.stamp: $(LANE)/floorplan.odb FORCE
 $(LANE)/place.odb: $(LANE)/place.stamp
 	$(call layout,$(LANE),flow/rfft_lane/place.tcl,place)
 
+clock-lane: $(LANE)/clock.odb
+route-lane: $(LANE)/route.odb
+final-lane: $(LANE)/final.odb
+gds-lane: $(LANE)/final.gds
+
+$(LANE)/clock.stamp: $(LANE)/place.odb FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(filter-out FORCE,$^) $(LAYOUT_COMMON) constraints/rfft_lane.sdc \
+	  flow/rfft_lane/setup.tcl flow/rfft_lane/clock.tcl)
+
+$(LANE)/clock.odb: $(LANE)/clock.stamp
+	$(call layout,$(LANE),flow/rfft_lane/clock.tcl,clock)
+
+$(LANE)/route.stamp: $(LANE)/clock.odb FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(filter-out FORCE,$^) $(LAYOUT_COMMON) constraints/rfft_lane.sdc \
+	  flow/rfft_lane/setup.tcl flow/rfft_lane/route.tcl)
+
+$(LANE)/route.odb: $(LANE)/route.stamp
+	$(call layout,$(LANE),flow/rfft_lane/route.tcl,route)
+
+$(LANE)/final.stamp: $(LANE)/route.odb FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(filter-out FORCE,$^) $(LAYOUT_COMMON) constraints/rfft_lane.sdc \
+	  flow/rfft_lane/setup.tcl flow/rfft_lane/eco.tcl)
+
+$(LANE)/final.odb: $(LANE)/final.stamp
+	$(call layout,$(LANE),flow/rfft_lane/eco.tcl,final)
+
+# GDS: the routed DEF merged with the kit's cell layouts by KLayout; the memories have no layout of their own
+KIT_GDS := $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+MEMORY_LEFS := $(foreach memory,fakeram7_256x34 fakeram7_64x28 fakeregfile_64x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(memory).lef)
+PYTHON_EXE ?= python3
+
+# $(call merge_gds,DESIGN,RESULTS_DIR,EXTRA_LEFS,EXTRA_GDS)
+define merge_gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(2)/klayout.lyt --lef-files $(KIT_LEFS) $(3) --reference-dir $(2)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def \
+	  -rd in_files="$(KIT_GDS) $(4)" -rd seal_file="" -rd out_file=$(2)/final.gds \
+	  -rd tech_file=$(2)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1 \
+	  || { tail -20 $(2)/gds.log; exit 1; }
+endef
+
+$(LANE)/final.gds: $(LANE)/final.odb
+	$(call merge_gds,rfft_lane,$(LANE),$(MEMORY_LEFS),)
+
 # lane views for the top, from the latest lane stage
-LANE_VIEW_STAGE ?= place
+LANE_VIEW_STAGE ?= final
 views-lane: $(LANE)/rfft_lane.lef
 
 $(LANE)/views.stamp: $(LANE)/$(LANE_VIEW_STAGE).odb FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LANE_VIEW_STAGE),$(filter-out FORCE,$^) $(LAYOUT_COMMON) \
-	  constraints/rfft_lane.sdc flow/rfft_lane/setup.tcl flow/rfft_lane/views.tcl)
+	  constraints/rfft_lane.sdc flow/rfft_lane/setup.tcl flow/rfft_lane/views.tcl $(LANE_ABSTRACT))
 
 $(LANE)/rfft_lane.lef: $(LANE)/views.stamp
 	VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_CORNER=SS $(call layout,$(LANE),flow/rfft_lane/views.tcl,views_ss)
@@ -104,7 +152,8 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v FORCE
 	$(call stamp,$(LAYOUT_VERSION),$(filter-out FORCE,$^) $(LAYOUT_COMMON) constraints/rfft_top.sdc \
-	  $(LANE)/rfft_lane.lef $(LANE)/rfft_lane_ss.lib flow/rfft_top/setup.tcl flow/rfft_top/floorplan.tcl flow/rfft_top/pdn.tcl)
+	  $(LANE)/rfft_lane.lef $(LANE)/rfft_lane_ss.lib $(LANE)/rfft_lane_ff.lib flow/rfft_top/setup.tcl \
+	  flow/rfft_top/floorplan.tcl flow/rfft_top/pdn.tcl)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(call layout,$(TOP),flow/rfft_top/floorplan.tcl,floorplan)
@@ -115,6 +164,36 @@ $(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call layout,$(TOP),flow/rfft_top/place.tcl,place)
+
+clock-top: $(TOP)/clock.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
+
+$(TOP)/clock.stamp: $(TOP)/place.odb FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(filter-out FORCE,$^) $(LAYOUT_COMMON) constraints/rfft_top.sdc \
+	  flow/rfft_top/setup.tcl flow/rfft_top/clock.tcl)
+
+$(TOP)/clock.odb: $(TOP)/clock.stamp
+	$(call layout,$(TOP),flow/rfft_top/clock.tcl,clock)
+
+$(TOP)/route.stamp: $(TOP)/clock.odb FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(filter-out FORCE,$^) $(LAYOUT_COMMON) constraints/rfft_top.sdc \
+	  flow/rfft_top/setup.tcl flow/rfft_top/route.tcl)
+
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call layout,$(TOP),flow/rfft_top/route.tcl,route)
+
+$(TOP)/final.stamp: $(TOP)/route.odb FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(filter-out FORCE,$^) $(LAYOUT_COMMON) constraints/rfft_top.sdc \
+	  flow/rfft_top/setup.tcl flow/rfft_top/eco.tcl)
+
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(call layout,$(TOP),flow/rfft_top/eco.tcl,final)
+
+# the top's GDS takes the lane's as the layout of its blocks
+$(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds
+	$(call merge_gds,rfft_top,$(TOP),$(LANE)/rfft_lane.lef,$(LANE)/final.gds)
 
 # CI subset: the lane through placement, held to the floorplan targets
 ci-flow: place-lane check-floorplan equivalence-lane

@@ -1,13 +1,10 @@
 #!/usr/bin/env bash
-# CI: each step runs to the end and the summary counts them
+# CI: three lines of steps run side by side, each step to its end, and the summary counts them
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-4}
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/*.status
 
 step() {
   local name=$1
@@ -15,13 +12,9 @@ step() {
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $((SECONDS - start))" > build/ci/$name.status
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -25 "$log" | sed 's/^/    /'
+    echo "FAIL $((SECONDS - start))" > build/ci/$name.status
   fi
 }
 
@@ -36,21 +29,59 @@ signoff_step() {
   tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-step model python3 -m pytest -q -p no:cacheprovider model
-step vectors python3 model/gen_vectors.py --check
-step twiddles python3 model/gen_twiddle_pkg.py --check
-step lane-cases python3 tests/gen_lane_cases.py --check
-step floorplan-selftest make check-floorplan-selftest
-step lane-function signoff_step build/ci/lane-function.out run signoff/rfft_lane.toml -j "$threads" \
-  --only lock,design,bench,mutants --out build/signoff/ci-lane-function
-step top-function signoff_step build/ci/top-function.out run signoff/rfft_top.toml -j "$threads" \
-  --only lock,design,bench,mutants --out build/signoff/ci-top-function
-step lane-flow make ci-flow THREADS="$threads"
-step lane-early signoff_step build/ci/lane-early.out run signoff/rfft_lane.toml -j "$threads" \
-  --early build/rfft_lane/place.def --out build/signoff/ci-lane-early
-step top-synthesis make synth-top THREADS="$threads"
-step top-early signoff_step build/ci/top-early.out run signoff/rfft_top.toml -j "$threads" \
-  --early build/rfft_top/synth.v --out build/signoff/ci-top-early
+# The top's mutants take longest, so they get the most threads; the lane's function and the flow share
+# the rest. The top is synthesized against views of the placed lane, which CI builds.
+top_line() {
+  step top-function signoff_step build/ci/top-function.out run signoff/rfft_top.toml -j 8 \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci-top-function
+}
+
+lane_line() {
+  step model python3 -m pytest -q -p no:cacheprovider model
+  step vectors python3 model/gen_vectors.py --check
+  step twiddles python3 model/gen_twiddle_pkg.py --check
+  step lane-cases python3 tests/gen_lane_cases.py --check
+  step lane-function signoff_step build/ci/lane-function.out run signoff/rfft_lane.toml -j 3 \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci-lane-function
+}
+
+flow_line() {
+  step floorplan-selftest make check-floorplan-selftest
+  step lane-flow make ci-flow THREADS=4
+  step lane-early signoff_step build/ci/lane-early.out run signoff/rfft_lane.toml -j 4 \
+    --early build/rfft_lane/place.def --out build/signoff/ci-lane-early
+  step lane-gates make check-gates-lane LANE_CHECK_STAGE=place
+  step top-synthesis make synth-top THREADS=4 LANE_VIEW_STAGE=place
+  step top-early signoff_step build/ci/top-early.out run signoff/rfft_top.toml -j 4 \
+    --early build/rfft_top/synth.v --out build/signoff/ci-top-early
+}
+
+top_line &
+lane_line &
+flow_line &
+wait
+
+passed=0
+failed=0
+failures=()
+for name in model vectors twiddles lane-cases lane-function top-function floorplan-selftest lane-flow lane-early \
+            lane-gates top-synthesis top-early; do
+  if [ ! -f build/ci/$name.status ]; then
+    echo "FAIL $name (no result)"
+    failed=$((failed + 1))
+    failures+=("$name")
+    continue
+  fi
+  read -r verdict seconds < build/ci/$name.status
+  echo "$verdict $name ($seconds s)"
+  if [ "$verdict" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -25 build/ci/$name.log | sed 's/^/    /'
+  fi
+done
 
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"

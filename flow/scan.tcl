@@ -235,9 +235,11 @@ proc remove_unloaded_buffers {} {
   puts "removed $removed buffers and inverters without a load"
 }
 
-# After the clock tree, each chain is reordered so that the flops of one leaf of the tree follow each other,
-# leaves in the order in which the chain first met them. A shift step between two flops of one leaf sees almost
-# no skew, so hold repair pads only the steps between leaves. Members and ends of the chains stay.
+# After the clock tree, each chain is reordered so that the flops of one leaf of the tree follow each other, and
+# the leaves follow each other from the latest clock to the earliest. A shift step within a leaf sees almost no
+# skew, and a step between leaves launches no earlier than it captures, so the shift path needs next to no hold
+# padding; the 10 ns shift cycle pays for the longer wires. Members and ends of the chains stay. The timer must
+# know the built tree.
 proc scan_order_by_leaf {chains {in scan_in} {out scan_out}} {
   set block [ord::get_db_block]
   set handle [open $::env(RESULTS_DIR)/scan_chains.txt w]
@@ -248,7 +250,19 @@ proc scan_order_by_leaf {chains {in scan_in} {out scan_out}} {
     foreach inst $path {
       dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
     }
-    set ordered [concat {*}[dict values $leaves]]
+    # latest leaf first, so that each step between leaves goes to an earlier or equal clock
+    set arrivals {}
+    foreach leaf [dict keys $leaves] {
+      set latest 0.0
+      foreach pin [get_pins -of_objects [get_nets $leaf] -filter "direction == input"] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      }
+      lappend arrivals [list $leaf $latest]
+    }
+    set ordered {}
+    foreach item [lsort -real -decreasing -index 1 $arrivals] {
+      lappend ordered {*}[dict get $leaves [lindex $item 0]]
+    }
     # back from scan_out through its buffers and inverters to the pin that the last flop drives
     set last_net [[[lindex $path end] findITerm QN] getNet]
     set net [[$block findBTerm "$out\[$chain\]"] getNet]

@@ -48,6 +48,12 @@ model = ["sim/fakeregfile_64x64.v"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+# The lane's registers, the window table words among them, are at most 24 bits wide.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "every lane register, the window table words included, holds at most 24 bits; bits 31:24 of a write are ignored, as the interface's register map states"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

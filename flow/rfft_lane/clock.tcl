@@ -12,16 +12,17 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 attach_macro_clocks $memory_clocks $clock_macro_buffer $clock_macro_levels
 detailed_placement
 
+# port budgets follow the built tree
+set ::clock_tree_built 1
+load_constraints $sdc
+estimate_parasitics -placement
+
 # chains follow the leaves of the tree
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains $chain
 }
 scan_order_by_leaf $chains
-
-# port budgets follow the built tree
-set ::clock_tree_built 1
-load_constraints $sdc
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

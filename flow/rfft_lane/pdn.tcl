@@ -13,8 +13,16 @@ add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
 
-# macros: their M4 supply bars meet the M5 straps that cross them
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo {1.5 1.5 1.5 1.5} -default
-add_pdn_connect -grid macros -layers {M4 M5}
+# The narrow memories get M5 straps of their own across their M4 supply bars, up to the lane's M6 straps. At
+# the lane's 5.4 um pitch such a memory met one or two straps, and the drop at the 64x64 delay memories read
+# 1.8% against the lane's 0.5%. The banks' M4 bars meet the M5 straps that cross them, and the rest of their
+# M5 stays free for bank data.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells $narrow_memories -halo {1.5 1.5 1.5 1.5}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $memory_strap_pitch -offset 0.3
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+define_pdn_grid -name banks -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo {1.5 1.5 1.5 1.5} -default
+add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen

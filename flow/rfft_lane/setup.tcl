@@ -20,13 +20,17 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFLQN*
 
 # outline in sites and rows (0.054 x 0.270 um)
 set site asap7sc7p5t
-set lane_sites 4031
+set lane_sites 4020
 set lane_rows 376
 
 # macro rows
 set bank_gap 5.0
 # Macros stacked on the west edge stand apart, since a wire to a pin at the corner where two abut breaks M4 spacing.
 set stack_gap 1.0
+
+# supply straps over the memories beside the banks, um
+set narrow_memories {fakeregfile_64x64 fakeram7_64x28 fakeram7_256x34}
+set memory_strap_pitch 1.08
 # sites of the clock buffer row in each pin gap, between its two taps
 set gap_buffer_sites 18
 set macro_halo 1.5

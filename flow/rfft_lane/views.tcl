@@ -19,5 +19,9 @@ if {[file exists $results/$stage.spef]} {
 set name [string tolower $corner]
 write_timing_model -library_name rfft_lane_$name $results/rfft_lane_$name.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $results/rfft_lane.lef
+  if {[info exists ::env(LANE_ABSTRACT)]} {
+    source $::env(LANE_ABSTRACT)
+  } else {
+    write_abstract_lef -bloat_occupied_layers $results/rfft_lane.lef
+  }
 }

@@ -4,14 +4,35 @@ read_db $results/route.odb
 load_constraints $sdc
 set ::clock_tree_built 1
 load_constraints $sdc
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $results/eco_before.spef
+read_spef $results/eco_before.spef
 
-# incremental repair on the routed database
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_timing
-detailed_placement
-global_route -end_incremental
-detailed_route
+# a repair round on the extracted wires, only where the routed top misses
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+if {$setup_before < 0 || $hold_before < 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 0
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer $min_route_layer \
+    -top_routing_layer $max_route_layer -verbose 1
+  filler_placement $fill_masters
+  global_connect
+  extract_parasitics -ext_model_file $rules
+}
 
-write_stage eco
-report_stage eco $results/eco.rpt
+check_placement
+write_stage final
+write_spef $results/final.spef
+read_spef $results/final.spef
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $results/final_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $results/final_hold_paths.rpt
+report_clock_stage $results/final_clock.rpt
+report_stage final $results/final.rpt

@@ -32,8 +32,12 @@ foreach lane $lanes {
   place_fixed_macro $lane $x $y R0
 }
 
-# the vertical channel carries wires only
-add_placement_blockage [expr {$west_x + $lane_width}] $strip_south [expr {$east_x}] $height
+# The vertical channel carries wires only beside the lanes. Where it crosses a horizontal channel the rows
+# run through and keep their taps.
+for {set row 0} {$row < 4} {incr row} {
+  set top [expr {$height - $row * ($lane_height + $lane_channel)}]
+  add_placement_blockage [expr {$west_x + $lane_width}] [expr {$top - $lane_height}] $east_x $top
+}
 
 # pins: clock and reset at the southwest corner, ingest west beside each lane row, NoC east, fabric and scan south
 place_pin_group {clk rst_n} west 1.0 4.0 $pin_layer_horizontal
@@ -49,7 +53,8 @@ for {set row 0} {$row < 4} {incr row} {
   }
   place_pin_group $ports west [expr {$top - $lane_height + 2}] [expr {$top - 2}] $pin_layer_horizontal
 }
-place_pin_group [concat [port_bits noc_req*] [port_bits noc_rsp*]] east $strip_south [expr {$height - 2}] $pin_layer_horizontal
+place_pin_group [concat [port_bits noc_req*] [port_bits noc_rsp*]] east [expr {$height / 2 - $noc_pin_span / 2}] \
+  [expr {$height / 2 + $noc_pin_span / 2}] $pin_layer_horizontal
 place_pin_group [concat scan_en [port_bits scan_in*] [port_bits scan_out*]] south 30 [expr {$width / 2 - 40}] $pin_layer_vertical
 place_pin_group [concat hclk hresetn [port_bits ahb_*] irq_tile irq_error] south [expr {$width / 2 - 30}] [expr {$width - 30}] $pin_layer_vertical
 

@@ -8,9 +8,12 @@ set sdc constraints/rfft_top.sdc
 # libraries, and the lane as a hardened block
 set threshold_flavours {LVT SLVT RVT}
 set macro_masters {}
-read_kit_views $threshold_flavours $macro_masters
+set corners {SS FF}
+read_kit_views $threshold_flavours $macro_masters $corners
 read_lef $lane_results/rfft_lane.lef
-read_liberty $lane_results/rfft_lane_ss.lib
+foreach corner $corners {
+  read_liberty -corner $corner $lane_results/rfft_lane_[string tolower $corner].lib
+}
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* SDFL* ICG*}
 
@@ -18,8 +21,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFLQN*
 set site asap7sc7p5t
 set lane_channel 12.0
 set strip_west 21.6
-set strip_east 21.6
+set strip_east 43.2
 set strip_south 18.9
+
+# The read merge in the east strip gathers each lane's beats and merges eight 256-bit words onto the NoC
+# stream, whose pins stand together at the middle of the east edge. At 21.6 um the strip's middle had 1,972
+# tracks for 2,320 nets and global routing failed.
+set noc_pin_span 160.0
 
 set macro_halo 1.5
 set tap_distance 25
@@ -34,3 +42,28 @@ set pin_layer_vertical M5
 # scan: chains 0 to 31 run through the lanes, 32 and 33 take the top's clk flops, 34 its hclk flops
 set core_chains {32 33}
 set fabric_chains {34}
+
+# Clock tree in SLVT buffers from the pin at the southwest corner. The tree builder takes each lane's insertion
+# from its timing view, so the top's registers come out balanced to the lanes' registers.
+set min_clock_layer M4
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_wire_layer M5
+set clock_skew_aim 40
+set clock_cluster_size 32
+set clock_cluster_diameter 40
+
+# repair margins, ps
+set setup_margin 10
+set hold_margin 5
+
+# global routing keeps a share of each layer for the detailed router
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+
+# fill: decaps where they fit, plain fillers in the rest, of each threshold
+set fill_masters {}
+foreach flavour {L SL R} {
+  foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${kind}_ASAP7_75t_$flavour
+  }
+}
