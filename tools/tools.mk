@@ -23,6 +23,9 @@ layout = RESULTS_DIR=$(1) SIGNOFF_MODE=func $(LAYOUT_TOOL) -threads $(THREADS) -
 	> $(1)/$(3).log 2>&1 || { tail -20 $(1)/$(3).log; exit 1; }; \
 	if grep -E '$(UNMATCHED_CONSTRAINT)' $(1)/$(3).log; then echo "$(3): constraints that match nothing" >&2; exit 1; fi
 
+# $(call timer,SCRIPT,LOG): a timing script of OpenROAD commands in a session of its own
+timer = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+
 # $(call equivalence,TOP,FILE_LIST,NETLIST,STAGES,WORK): eqcheck against the RTL, guided by the synthesis stages
 equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
 
