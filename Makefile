@@ -12,8 +12,9 @@ TOP := build/rfft_top
 include tools/tools.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/figures.mk
 
-.PHONY: clock-top route-top final-top gds-top
+.PHONY: clock-top route-top final-top gds-top views-top handoff signoff
 .PHONY: synth-lane floorplan-lane place-lane clock-lane route-lane final-lane gds-lane views-lane synth-top floorplan-top place-top
 .PHONY: ci-flow equivalence-lane check-floorplan check-floorplan-selftest clean FORCE
 
@@ -194,6 +195,44 @@ $(TOP)/final.odb: $(TOP)/final.stamp
 # the top's GDS takes the lane's as the layout of its blocks
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds
 	$(call merge_gds,rfft_top,$(TOP),$(LANE)/rfft_lane.lef,$(LANE)/final.gds)
+
+# the top's views, from the final stage
+views-top: $(TOP)/rfft_top.lef
+
+$(TOP)/views.stamp: $(TOP)/final.odb FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(filter-out FORCE,$^) $(LAYOUT_COMMON) constraints/rfft_top.sdc \
+	  flow/rfft_top/setup.tcl flow/rfft_top/views.tcl)
+
+$(TOP)/rfft_top.lef: $(TOP)/views.stamp
+	VIEW_CORNER=SS $(call layout,$(TOP),flow/rfft_top/views.tcl,views_ss)
+	VIEW_CORNER=TT $(call layout,$(TOP),flow/rfft_top/views.tcl,views_tt)
+	VIEW_CORNER=FF $(call layout,$(TOP),flow/rfft_top/views.tcl,views_ff)
+
+# hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
+HANDOFF := build/handoff
+handoff: $(LANE)/final.gds $(LANE)/rfft_lane.lef $(TOP)/final.gds $(TOP)/rfft_top.lef
+	for level in rfft_lane rfft_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/$$level/$$level.lef build/$$level/$${level}_ss.lib build/$$level/$${level}_tt.lib \
+	    build/$$level/$${level}_ff.lib $(HANDOFF)/$$level/; \
+	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp constraints/$$level.sdc $(HANDOFF)/$$level/$$level.sdc; \
+	done
+	ls -l $(HANDOFF)/*
+
+# Sign-off of every level from a clean checkout: both layouts to GDS, the command at each level, then the
+# project's own checks. Every step runs, and the target fails if any did.
+SIGNOFF_OUT := build/signoff
+signoff: handoff
+	status=0; \
+	signoff run signoff/rfft_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rfft_lane || status=1; \
+	signoff run signoff/rfft_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rfft_top || status=1; \
+	python3 checks/bump_sources.py --def $(TOP)/final.def --out signoff/rfft_top.bumps.toml --check || status=1; \
+	$(MAKE) check-gates-lane check-scan-top check-reset-top LANE_CHECK_STAGE=final TOP_CHECK_STAGE=final || status=1; \
+	$(MAKE) -k figures || status=1; \
+	exit $$status
 
 # CI subset: the lane through placement, held to the floorplan targets
 ci-flow: place-lane check-floorplan equivalence-lane

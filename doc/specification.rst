@@ -432,7 +432,7 @@ two sides of every lane port are clocked within 15 ps of each other.
 Floorplan
 ---------
 
-The lane is a landscape rectangle of about 215 x 100 um. Its macros cover 12,540 um2: eight banks of 16.72 x
+The lane is a landscape rectangle of 217.08 x 101.52 um. Its macros cover 12,540 um2: eight banks of 16.72 x
 84.0 um (11,236 um2), two chirp buffers of 8.93 x 42.0 um (750 um2), two delay memories of 8.36 x 28.0 um (468
 um2) and the window table of 14.63 x 6.0 um (88 um2). The banks stand in one row along the north edge, as four
 pairs mirrored to face each other across a pin gap, so the row is about 134 um wide plus the gaps. Their pins
@@ -441,18 +441,25 @@ against the west edge with their pins facing east, and the delay memories and th
 them. DC removal, window and FFT fill the west part, and the writer, arbiter, sample select and reader fill the
 band under the banks, so the read mux is central and the read port leaves from the east edge.
 
-Utilization is the standard-cell area of the routed lane (every cell but fill and decap) over the core area less
-the macro footprints. With a 215 x 100 um outline, 8,960 um2 remain for cells, and 52% of that is about 4,660
-um2, which at an average ASAP7 cell of 0.19 um2 holds the planned 24,000 cells. The outline is a trial until RTL
-freeze, when it is set from a run past clock tree and hold repair so that the routed base lane is at 52%.
+Utilization is the standard-cell area of the routed lane (every cell but fill and decap, taps included) over the
+core area less the macro footprints. The outline was set at RTL freeze from the routed base lane. A trial outline
+of 4,031 sites (217.67 um) read 51.73% routed with 4,933.6 um2 of cells, and 52% of the free area needs 9,487.7
+um2, so the frozen outline is 4,020 sites by 376 rows, 217.08 x 101.52 um. Its core area is 22,038.0 um2, of
+which the macros take 12,541.9 um2, and the routed base lane reads 52.06% (run lane-final-2). The final
+revision's 8% more lane logic brings that to about 56% inside the same outline.
 
 The top has two columns of four lanes, all in orientation R0, with channels of at most 12 um between them. A west
 strip holds the ingest registers and the clock entry, an east strip the read merge and the NoC registers, and a
 south strip the AHB-Lite slave, configuration and sequencer. Each strip is at least 18 um wide so that its rows
-get taps. The die is about 485 x 460 um: 18 + 215 + 12 + 215 + 18 um plus margins across, and 4 x 100 + 3 x 12
-+ 18 um plus margins up. The east-column lanes take their ingest (37 wires a lane, 148 a channel pair) through the
-horizontal channels past the west-column lanes, and the west-column read ports (about 85 wires a lane) go east
-through the same channels, about 120 wires a channel against about 430 tracks on M4 and M6 in 12 um.
+get taps. Each lane stands on a multiple of 0.576 um, the least common multiple of the M2 to M7 track pitches, so
+that its pins fall on the top's tracks, and that rounding narrows each channel a little. The die is 510.84 x
+461.16 um (235,579 um2): a west strip of 21.888 um, two lanes of 217.08 um with an 11.592 um channel, and an
+east strip of 43.2 um across; a south strip of 19.008 um, four lanes of 101.52 um with 11.952 um channels, and
+0.216 um to spare up. The east strip is twice the others because the read merge gathers each lane's beats and
+merges eight 256-bit words onto the NoC stream there. The east-column lanes take their ingest (37 wires a lane,
+148 a channel pair) through the horizontal channels past the west-column lanes, and the west-column read ports
+(about 85 wires a lane) go east through the same channels, about 120 wires a channel against about 430 tracks on
+M4 and M6 in 12 um.
 
 Lanes route signals and supply on M1 to M6, with M6 supply pins. The top routes signals on M1 to M7, and its
 supply grid is M8 and M9, joined to the lanes' M6 straps through M7 vias. The top is fed from a flip-chip bump

@@ -358,3 +358,29 @@ proc report_clock_stage {file} {
   report_worst_slack -min >> $file
   report_tns -min >> $file
 }
+
+# Supply shapes on the given layers (vias by their lower layer) that lie inside a box, removed.
+proc remove_supply_shapes {x1 y1 x2 y2 layers} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$box getTechLayer] getName]
+        }
+        if {$layer ni $layers} continue
+        if {[$box xMin] < [dbu $x1] || [$box xMax] > [dbu $x2] || [$box yMin] < [dbu $y1] || [$box yMax] > [dbu $y2]} continue
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  return $removed
+}

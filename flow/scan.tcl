@@ -136,7 +136,7 @@ proc free_output_port {name} {
       }
     }
   }
-  set net [odb::dbNet_create $block "${name}_chain"]
+  set net [odb::dbNet_create $block "[string map {\[ _ \] {}} $name]_chain"]
   $term connect $net
   return $net
 }

@@ -1,9 +1,9 @@
-include = "signoff/rfft_top.limits.toml"
+include = ["signoff/rfft_top.limits.toml", "signoff/rfft_top.bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/rfft_top/synth.v"
-def = "build/rfft_top/place.def"
+def = "build/rfft_top/final.def"
 gds = "build/rfft_top/final.gds"
 
 [[mode]]
@@ -41,6 +41,7 @@ load_ff = 10
 [[macro]]
 name = "rfft_lane"
 lef = "build/rfft_lane/rfft_lane.lef"
+gds = "build/rfft_lane/final.gds"
 lib = { slow = "build/rfft_lane/rfft_lane_ss.lib", typical = "build/rfft_lane/rfft_lane_tt.lib", fast = "build/rfft_lane/rfft_lane_ff.lib" }
 
 [[macro]]

@@ -30,7 +30,9 @@ set stack_gap 1.0
 
 # supply straps over the memories beside the banks, um
 set narrow_memories {fakeregfile_64x64 fakeram7_64x28 fakeram7_256x34}
-set memory_strap_pitch 1.08
+set memory_strap_pitch 0.54
+set memory_strap_halo 0.5
+set lane_strap_pitch 2.7
 # sites of the clock buffer row in each pin gap, between its two taps
 set gap_buffer_sites 18
 set macro_halo 1.5

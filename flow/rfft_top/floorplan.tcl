@@ -15,34 +15,47 @@ if {[llength $lanes] != 8} {
 set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
-set width [expr {$site_width * ceil(($strip_west + 2 * $lane_width + $lane_channel + $strip_east) / $site_width)}]
-set height [expr {$row_height * ceil(($strip_south + 4 * $lane_height + 3 * $lane_channel) / $row_height)}]
+# A lane's pins lie on its own routing tracks, so each lane stands on a multiple of every signal layer's pitch
+# (0.576 um for M2 to M7), and its pins fall on the top's tracks. The snap narrows a channel, never widens it.
+set lane_grid 0.576
+proc snap_down {value} {
+  expr {$::lane_grid * floor($value / $::lane_grid + 1e-6)}
+}
+proc snap_up {value} {
+  expr {$::lane_grid * ceil($value / $::lane_grid - 1e-6)}
+}
+set west_x [snap_up $strip_west]
+set east_x [snap_down [expr {$west_x + $lane_width + $lane_channel}]]
+set lane_y {}
+set y [snap_up $strip_south]
+for {set row 3} {$row >= 0} {incr row -1} {
+  set lane_y [linsert $lane_y 0 $y]
+  set y [snap_down [expr {$y + $lane_height + $lane_channel}]]
+}
+set width [expr {$site_width * ceil(($east_x + $lane_width + $strip_east) / $site_width)}]
+set height [expr {$row_height * ceil(([lindex $lane_y 0] + $lane_height) / $row_height)}]
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # lanes 0 to 3 in the west column and 4 to 7 in the east, from the north edge down, all R0
-set east_x [expr {$width - $strip_east - $lane_width}]
-set west_x [expr {$east_x - $lane_channel - $lane_width}]
 foreach lane $lanes {
   regexp {(\d+)$} [$lane getName] -> index
   set column [expr {$index / 4}]
   set row [expr {$index % 4}]
   set x [expr {$column ? $east_x : $west_x}]
-  set y [expr {$height - ($row + 1) * $lane_height - $row * $lane_channel}]
-  place_fixed_macro $lane $x $y R0
+  place_fixed_macro $lane $x [lindex $lane_y $row] R0
 }
 
 # The vertical channel carries wires only beside the lanes. Where it crosses a horizontal channel the rows
 # run through and keep their taps.
-for {set row 0} {$row < 4} {incr row} {
-  set top [expr {$height - $row * ($lane_height + $lane_channel)}]
-  add_placement_blockage [expr {$west_x + $lane_width}] [expr {$top - $lane_height}] $east_x $top
+foreach y $lane_y {
+  add_placement_blockage [expr {$west_x + $lane_width}] $y $east_x [expr {$y + $lane_height}]
 }
 
 # pins: clock and reset at the southwest corner, ingest west beside each lane row, NoC east, fabric and scan south
 place_pin_group {clk rst_n} west 1.0 4.0 $pin_layer_horizontal
 for {set row 0} {$row < 4} {incr row} {
-  set top [expr {$height - $row * ($lane_height + $lane_channel)}]
+  set top [expr {[lindex $lane_y $row] + $lane_height}]
   set ports {}
   foreach lane [list $row [expr {$row + 4}]] {
     lappend ports "ing_valid\[$lane\]" "ing_first\[$lane\]" "ing_frame_end\[$lane\]"

@@ -15,8 +15,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max > $results/global_route_slack.rpt
 report_worst_slack -min >> $results/global_route_slack.rpt
 
+# No repair of slew and load here: on the global routes it buffered 8,024 nets (9,754 cells) that run over the
+# lanes, most of them for its own aim on edges over blocks, which took the top past its 28,000 cells.
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -9,10 +9,14 @@ set sdc constraints/rfft_top.sdc
 set threshold_flavours {LVT SLVT RVT}
 set macro_masters {}
 set corners {SS FF}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners [list $::env(VIEW_CORNER)]
+}
 read_kit_views $threshold_flavours $macro_masters $corners
 read_lef $lane_results/rfft_lane.lef
 foreach corner $corners {
-  read_liberty -corner $corner $lane_results/rfft_lane_[string tolower $corner].lib
+  set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  read_liberty {*}$options $lane_results/rfft_lane_[string tolower $corner].lib
 }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* SDFL* ICG*}
