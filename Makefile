@@ -263,9 +263,9 @@ ci:
 	bash checks/ci.sh
 
 # layout pictures for the README
-pictures: $(LANE)/place.def $(TOP)/place.def
+pictures: $(LANE)/final.odb $(TOP)/final.odb
 	mkdir -p doc/pictures build/pictures
-	cd build/pictures && PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CURDIR)/$(LANE)/place.def PNG=$(CURDIR)/doc/pictures/rfft_lane_placed.png \
+	cd build/pictures && PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CURDIR)/$(LANE)/final.def PNG=$(CURDIR)/doc/pictures/rfft_lane_routed.png \
 	  RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen openroad -exit $(CURDIR)/flow/picture.tcl > lane.log 2>&1
-	cd build/pictures && PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CURDIR)/$(TOP)/place.def PNG=$(CURDIR)/doc/pictures/rfft_top_placed.png \
+	cd build/pictures && PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CURDIR)/$(TOP)/final.def PNG=$(CURDIR)/doc/pictures/rfft_top_routed.png \
 	  EXTRA_LEF=$(CURDIR)/$(LANE)/rfft_lane.lef RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen openroad -exit $(CURDIR)/flow/picture.tcl > top.log 2>&1

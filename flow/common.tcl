@@ -78,21 +78,46 @@ proc add_placement_blockage {x1 y1 x2 y2} {
   odb::dbBlockage_create [ord::get_db_block] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
 }
 
-# Spreads a group of ports evenly over one stretch of an edge, in the order given.
-proc place_pin_group {ports edge from to layer} {
+# Spreads a group of ports evenly over one stretch of an edge, in the order given. With a keep-out {period
+# from to}, no pin lands where its position modulo the period falls between from and to: supply straps of the
+# pin layer that reach the edge at those places would stand too close to the wire that meets the pin. A depth
+# gives pins that reach that far into the block.
+proc place_pin_group {ports edge from to layer {keep_out {}} {track 0.048} {depth 0}} {
   set die [[ord::get_db_block] getDieArea]
   set count [llength $ports]
+  set places {}
+  if {[llength $keep_out] == 3} {
+    lassign $keep_out period avoid_from avoid_to
+    for {set along [expr {$track * ceil($from / $track)}]} {$along < $to} {set along [expr {$along + $track}]} {
+      set phase [expr {fmod($along, $period)}]
+      if {$phase < $avoid_from || $phase > $avoid_to} {
+        lappend places $along
+      }
+    }
+    if {[llength $places] < $count} {
+      error "only [llength $places] places for $count pins between $from and $to um"
+    }
+  }
   set step [expr {($to - $from) / max($count, 1)}]
   set index 0
   foreach port $ports {
-    set along [expr {$from + ($index + 0.5) * $step}]
+    if {[llength $places]} {
+      set along [lindex $places [expr {int(($index + 0.5) * [llength $places] / $count)}]]
+    } else {
+      set along [expr {$from + ($index + 0.5) * $step}]
+    }
     switch $edge {
       west  { set location [list [microns [$die xMin]] $along] }
       east  { set location [list [microns [$die xMax]] $along] }
       south { set location [list $along [microns [$die yMin]]] }
       north { set location [list $along [microns [$die yMax]]] }
     }
-    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    set size {}
+    if {$depth > 0} {
+      set wire [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+      set size [list -pin_size [expr {$edge in {west east} ? [list $depth $wire] : [list $wire $depth]}]]
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary {*}$size
     incr index
   }
 }
@@ -359,8 +384,8 @@ proc report_clock_stage {file} {
   report_tns -min >> $file
 }
 
-# Supply shapes on the given layers (vias by their lower layer) that lie inside a box, removed.
-proc remove_supply_shapes {x1 y1 x2 y2 layers} {
+# Supply shapes that lie inside a box, removed: wires on the given layers, vias by their lower layer.
+proc remove_supply_shapes {x1 y1 x2 y2 wire_layers via_layers} {
   set block [ord::get_db_block]
   set removed 0
   foreach name {VDD VSS} {
@@ -372,8 +397,10 @@ proc remove_supply_shapes {x1 y1 x2 y2 layers} {
             set via [$box getBlockVia]
           }
           set layer [[$via getBottomLayer] getName]
+          set layers $via_layers
         } else {
           set layer [[$box getTechLayer] getName]
+          set layers $wire_layers
         }
         if {$layer ni $layers} continue
         if {[$box xMin] < [dbu $x1] || [$box xMax] > [dbu $x2] || [$box yMin] < [dbu $y1] || [$box yMax] > [dbu $y2]} continue
@@ -383,4 +410,11 @@ proc remove_supply_shapes {x1 y1 x2 y2 layers} {
     }
   }
   return $removed
+}
+
+# Hold repair, with the hold buffers that other repairs leave alone.
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
 }

@@ -190,7 +190,7 @@ proc scan_next_flop {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV)x|^HB[0-9]xp} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
@@ -269,7 +269,7 @@ proc scan_order_by_leaf {chains {in scan_in} {out scan_out}} {
     set out_driver ""
     while {$out_driver eq ""} {
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![regexp {^(BUF|INV)x} [[[$driver getInst] getMaster] getName]]} {
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV)x|^HB[0-9]xp} [[[$driver getInst] getMaster] getName]]} {
         error "chain $chain: $out\[$chain\] is not driven through buffers or inverters from its last flop"
       }
       set input [[$driver getInst] findITerm A]

@@ -26,7 +26,7 @@ scan_order_by_leaf $chains
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

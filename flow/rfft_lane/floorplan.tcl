@@ -74,16 +74,19 @@ place_fixed_macro [lindex $delays 1] [expr {$delay_x + $delay_width}] $delay_y M
 
 # pins
 set middle [expr {$width / 2.0}]
-place_pin_group {clk rst_n} south [expr {$middle - 0.5}] [expr {$middle + 0.5}] $pin_layer_vertical
+# South pins keep clear of the M5 straps, which run to the edge; a top wire met one pin 24 nm from a strap.
+set strap_keep_out [list $lane_strap_pitch [expr {$lane_strap_offset - 0.1}] [expr {$lane_strap_offset + $lane_strap_span + 0.1}]]
+place_pin_group {clk rst_n} south [expr {$middle - 1.5}] [expr {$middle + 1.5}] $pin_layer_vertical $strap_keep_out \
+  0.048 $pin_depth
 place_pin_group [concat ing_valid ing_first [port_bits ing_chan*] ing_frame_end [port_bits ing_data*]] \
-  west 0.5 [expr {$window_y - $macro_halo}] $pin_layer_horizontal
+  west 0.5 [expr {$window_y - $macro_halo}] $pin_layer_horizontal {} 0.048 $pin_depth
 place_pin_group [concat dma_req_valid dma_req_ready dma_req_tile [port_bits dma_req_chan*] [port_bits dma_req_bin*] \
                    dma_req_last dma_rsp_valid dma_rsp_ready dma_rsp_last dma_rsp_error [port_bits dma_rsp_data*]] \
   east 0.5 [expr {$bank_y - $macro_halo}] $pin_layer_horizontal
 place_pin_group [concat cfg_valid cfg_write cfg_done [port_bits cfg_addr*] [port_bits cfg_wdata*] [port_bits cfg_rdata*]] \
-  south [expr {$middle + 4}] [expr {$middle + 64}] $pin_layer_vertical
+  south [expr {$middle + 4}] [expr {$middle + 64}] $pin_layer_vertical $strap_keep_out 0.048 $pin_depth
 place_pin_group [concat seq_tile_done seq_error scan_en [port_bits scan_in*] [port_bits scan_out*]] \
-  south [expr {$middle - 24}] [expr {$middle - 4}] $pin_layer_vertical
+  south [expr {$middle - 24}] [expr {$middle - 4}] $pin_layer_vertical $strap_keep_out 0.048 $pin_depth
 
 # rows, taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -18,7 +18,7 @@ report_worst_slack -min >> $results/global_route_slack.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/congestion_repair.rpt
 

@@ -15,8 +15,11 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 read_kit_views $threshold_flavours $macro_masters $corners
 
-# cells barred from repair; flops keep their scan twins, HB delay cells stay out with the other xp cells
+# cells barred from repair; flops keep their scan twins
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* SDFL* ICG*}
+# The platform's hold buffers stay out of every repair but hold repair (proc repair_hold), where one delays as
+# much as three or four plain buffers. Free for all repairs, 4,602 of them went into the placed top.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # outline in sites and rows (0.054 x 0.270 um)
 set site asap7sc7p5t
@@ -33,6 +36,8 @@ set narrow_memories {fakeregfile_64x64 fakeram7_64x28 fakeram7_256x34}
 set memory_strap_pitch 0.54
 set memory_strap_halo 0.5
 set lane_strap_pitch 2.7
+set lane_strap_offset 0.3
+set lane_strap_span 0.312
 # sites of the clock buffer row in each pin gap, between its two taps
 set gap_buffer_sites 18
 set macro_halo 1.5
@@ -45,6 +50,12 @@ set max_route_layer M6
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
+# Pins reach 0.5 um into the lane, so that the lane's own wire meets a pin away from the edge. With pins at the
+# edge, the top's router met the lane's wire of the pin's own net there as an obstruction, 8 to 37 markers.
+# The read port's pins on the east edge, 0.14 to 0.19 um apart, stay at the edge: deep, their ends broke the
+# end-of-line rule 48 times.
+set pin_depth 0.5
+
 # scan
 set scan_chains 4
 
@@ -56,7 +67,7 @@ set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL B
 set clock_macro_buffer BUFx12f_ASAP7_75t_SL
 set clock_macro_levels 3
 set clock_wire_layer M5
-set clock_skew_aim 40
+set clock_skew_aim 20
 set clock_cluster_size 32
 set clock_cluster_diameter 40
 

@@ -18,7 +18,7 @@ if {$setup_before < 0 || $hold_before < 0} {
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0
+  repair_hold 0
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer $min_route_layer \

@@ -31,10 +31,11 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # The vertical channel beside the lanes holds no cells. Where its M6 straps met the M7 straps over a lane's
-# edge, pdngen stacked via arrays on each other, and the router counted 544 V6 cut spacing faults there.
+# edge, pdngen stacked via arrays on each other, and the router counted 544 V6 cut spacing faults there. Pieces
+# of M7 strap that only those M6 straps held go too.
 foreach y $lane_y {
   set removed [remove_supply_shapes [expr {$west_x + $lane_width - 2.0}] [expr {$y - 0.5}] [expr {$east_x + 2.0}] \
-    [expr {$y + $lane_height + 0.5}] {M5 M6}]
+    [expr {$y + $lane_height + 0.5}] {M5 M6 M7} {M5 M6}]
   puts "removed $removed supply shapes from the vertical channel beside the lanes at $y um"
 }
 

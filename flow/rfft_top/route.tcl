@@ -19,7 +19,7 @@ report_worst_slack -min >> $results/global_route_slack.rpt
 # lanes, most of them for its own aim on edges over blocks, which took the top past its 28,000 cells.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/congestion_repair.rpt
 

@@ -20,6 +20,9 @@ foreach corner $corners {
 }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* SDFL* ICG*}
+# The platform's hold buffers stay out of every repair but hold repair (proc repair_hold), where one delays as
+# much as three or four plain buffers. Free for all repairs, 4,602 of them went into the placed top.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # outline: two columns of four lanes, strips west, east and south
 set site asap7sc7p5t
@@ -53,7 +56,7 @@ set min_clock_layer M4
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_wire_layer M5
-set clock_skew_aim 40
+set clock_skew_aim 15
 set clock_cluster_size 32
 set clock_cluster_diameter 40
 
