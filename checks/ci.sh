@@ -47,6 +47,7 @@ lane_line() {
 
 flow_line() {
   step floorplan-selftest make check-floorplan-selftest
+  step figures-selftest make design-figures-selftest
   step lane-flow make ci-flow THREADS=4
   step lane-early signoff_step build/ci/lane-early.out run signoff/rfft_lane.toml -j 4 \
     --early build/rfft_lane/place.def --out build/signoff/ci-lane-early
@@ -64,8 +65,8 @@ wait
 passed=0
 failed=0
 failures=()
-for name in model vectors twiddles lane-cases lane-function top-function floorplan-selftest lane-flow lane-early \
-            lane-gates top-synthesis top-early; do
+for name in model vectors twiddles lane-cases lane-function top-function floorplan-selftest figures-selftest \
+            lane-flow lane-early lane-gates top-synthesis top-early; do
   if [ ! -f build/ci/$name.status ]; then
     echo "FAIL $name (no result)"
     failed=$((failed + 1))

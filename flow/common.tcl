@@ -418,3 +418,36 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   set_dont_use $::hold_cells
 }
+
+# Drivers of nets that miss a slew limit, one step up: a buffer or hold buffer becomes a BUFx4, an inverter an
+# INVx4 and a scan flop an SDFHx4, of the same threshold. Left to repair_design, such a round on the routed top buffered thousands of
+# nets over the lanes for its own aim on edges over blocks.
+proc upsize_slow_drivers {} {
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set resized 0
+  foreach line [split $report \n] {
+    set pin_name [lindex $line 0]
+    if {$pin_name eq "" || [llength [set pins [get_pins -quiet $pin_name]]] == 0} continue
+    set net [get_nets -of_objects $pins]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)[^_]*_ASAP7_75t_(\w+)$} $master -> kind flavour]} {
+        set bigger BUFx4_ASAP7_75t_$flavour
+      } elseif {[regexp {^INV[^_]*_ASAP7_75t_(\w+)$} $master -> flavour]} {
+        set bigger INVx4_ASAP7_75t_$flavour
+      } elseif {[regexp {^SDFHx[0-9]_ASAP7_75t_(\w+)$} $master -> flavour]} {
+        set bigger SDFHx4_ASAP7_75t_$flavour
+      } else {
+        puts "slew: $pin_name is driven by [$inst getName] ($master), left as it is"
+        continue
+      }
+      if {$bigger ne $master} {
+        replace_cell [$inst getName] $bigger
+        puts "slew: [$inst getName] $master to $bigger for $pin_name"
+        incr resized
+      }
+    }
+  }
+  return $resized
+}

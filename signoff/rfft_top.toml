@@ -60,6 +60,40 @@ model = ["sim/fakeregfile_64x64.v"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+# clock-domain crossings between hclk and clk, and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset.first_stage", "u_fabric_reset_core.first_stage"]
+reason = "hresetn enters through the fabric's reset synchronizer and, for the handshake, through one in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage"]
+reason = "rst_n enters through the core's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["top_reset_n", "u_ahb.access_request", "u_regs.access_acknowledge", "u_regs.interrupt_error", "u_regs.interrupt_tile"]
+reason = "the core reset seen by the fabric, the register handshake's request and acknowledge, and the interrupt levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.access_write", "u_ahb.access_write_data", "u_ahb.access_address"]
+reason = "access fields held steady while the request is high; the core samples them only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_failed", "u_regs.access_read_data"]
+reason = "response fields held steady while the acknowledge is high; the fabric samples them only after its synchronized acknowledge rises"
+
+# The AHB-Lite slave ignores HPROT and HBURST, as the interface states (a burst is served as single transfers).
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
+reason = "hprot and hburst are not used: the interface serves a burst as single transfers and takes no protection attributes"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -13,10 +13,12 @@ read_spef $results/eco_before.spef
 # a repair round on the extracted wires, only where the routed lane misses
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
-if {$setup_before < 0 || $hold_before < 0} {
+set slew_before [sta::max_slew_violation_count]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew misses" $setup_before $hold_before $slew_before]
+if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
   remove_fillers
   global_route -start_incremental
+  upsize_slow_drivers
   repair_timing -setup -setup_margin 0
   repair_hold 0
   detailed_placement
