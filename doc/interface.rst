@@ -576,6 +576,11 @@ have reached its register, and it is never performed twice. After ``hresetn`` ri
 ``ahb_hreadyout`` low on the first access until the core side has finished any abandoned access; the access
 then completes normally.
 
+While ``rst_n`` is low the system takes no transfer on the NoC ports. The core's registers have synchronous
+resets only, so at power-up they hold no defined value until the reset reaches them, and ``noc_rsp_valid`` may
+be high in the first cycles; in mid-traffic a response still offered is discarded with the rest. In the same
+way ``irq_tile`` and ``irq_error`` have no defined level while ``hresetn`` is low at power-up.
+
 The minimum pulse width of each reset is two cycles of its own clock. Both resets may be asserted at any time
 without regard to the other clock.
 

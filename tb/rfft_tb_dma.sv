@@ -758,7 +758,8 @@ module rfft_tb_dma
     last_tag = noc_rsp_tag;
     last_error = noc_rsp_error;
 
-    if (noc_rsp_valid === 1'b1 && noc_rsp_ready) begin
+    // while rst_n is low the NoC takes no response: at power-up the read merge holds no defined value yet
+    if (noc_rsp_valid === 1'b1 && noc_rsp_ready && rst_n === 1'b1) begin
       lane = noc_rsp_lane;
       response_lanes.push_back(lane);
       if (trace)

@@ -303,10 +303,11 @@ module rfft_top_tb;
   bit irq_tile_seen = 0;
   bit irq_error_seen = 0;
 
+  // the interrupt outputs are defined once hresetn has reached them
   always @(negedge hclk) begin
-    if (irq_tile === 1'b1)
+    if (irq_tile === 1'b1 && hresetn === 1'b1)
       irq_tile_seen <= 1;
-    if (irq_error === 1'b1)
+    if (irq_error === 1'b1 && hresetn === 1'b1)
       irq_error_seen <= 1;
   end
 
