@@ -88,11 +88,12 @@ scheme = "qualified"
 from = ["u_regs.access_failed", "u_regs.access_read_data"]
 reason = "response fields held steady while the acknowledge is high; the fabric samples them only after its synchronized acknowledge rises"
 
-# The AHB-Lite slave ignores HPROT and HBURST, as the interface states (a burst is served as single transfers).
+# The AHB-Lite slave ignores HPROT and HBURST, as the interface states, and serves SEQ and NONSEQ alike, so
+# HTRANS[0] is unread too.
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
-reason = "hprot and hburst are not used: the interface serves a burst as single transfers and takes no protection attributes"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "hprot and hburst are not used: the interface serves a burst as single transfers and takes no protection attributes; htrans[0] only tells SEQ from NONSEQ, which are served alike"
 
 [[inserted]]
 hold = { scan_en = 0 }
