@@ -116,3 +116,171 @@ over the core less the macros. Overflow, hold and DRC figures come with routing 
      - 23,922
      - 9.79
      - ``top_response_port.rst``
+   * - lane-clock-1
+     - before 1613bcd
+     - lane
+     - clock tree
+     - -4.0
+     - -4.0
+     -
+     -
+     -
+     - 29,668
+     - 56.08
+     - ``lane_clock_tree.rst``
+   * - lane-clock-2
+     - before 1613bcd
+     - lane
+     - clock tree
+     - +6.7
+     - 0
+     -
+     -
+     -
+     - 31,713
+     - 57.20
+     - ``lane_clock_tree.rst``
+   * - lane-clock-3
+     - before 1613bcd
+     - lane
+     - clock tree
+     - +0.8
+     - 0
+     -
+     -
+     -
+     - 30,076
+     - 56.24
+     - ``lane_clock_tree.rst``
+   * - lane-clock-4
+     - before 1613bcd
+     - lane
+     - clock tree
+     - +35.9
+     - 0
+     - +6.1
+     -
+     -
+     - 26,772
+     - 52.96
+     - ``lane_clock_tree.rst``
+   * - lane-route-1
+     - before 1613bcd
+     - lane
+     - detailed route
+     - +40.1
+     - 0
+     - +7.7
+     - 0
+     - 2
+     - 27,385
+     - 53.49
+     - ``lane_clock_tree.rst``
+   * - lane-final-1
+     - 1613bcd
+     - lane
+     - final
+     - +38.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 27,097
+     - 51.73
+     - ``lane_clock_tree.rst``
+   * - lane-final-3
+     - between 70c0f3b and f943e21
+     - lane
+     - sign-off (PASS)
+     - +52.8
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 27,145
+     - 52.01
+     - ``signoff/rfft_lane.txt``
+   * - top-route-1
+     - between 70c0f3b and f943e21
+     - top
+     - global route
+     -
+     -
+     -
+     - 2,320 nets, 1,972 tracks
+     -
+     -
+     -
+     - ``top_route.rst``
+   * - top-route-2
+     - between 70c0f3b and f943e21
+     - top
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - no pin access
+     -
+     -
+     - ``top_route.rst``
+   * - top-route-4
+     - between 70c0f3b and f943e21
+     - top
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 604
+     - 36,485
+     -
+     - ``top_route.rst``
+   * - top-route-5
+     - f943e21
+     - top
+     - final
+     - +40.4
+     - 0
+     - +0.4
+     - 0
+     - 8
+     - 27,933
+     -
+     - ``top_route.rst``
+   * - lane-final-4
+     - e751a2f
+     - lane
+     - sign-off (PASS)
+     - +51.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 26,955
+     - 51.82
+     - ``signoff/rfft_lane.txt``
+   * - top-final-1
+     - e751a2f
+     - top
+     - sign-off
+     - +27.7
+     - 0
+     - +8.3
+     - 0
+     - 8
+     - 27,465
+     -
+     - ``top_route.rst``, ``signoff/rfft_top.txt``
+   * - skew-1 to skew-4
+     - f943e21 to e751a2f
+     - both
+     - flat timing
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock_skew.rst``

@@ -101,8 +101,4 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-[power]
-macro_mw.fakeram_256x128 = 4.0
-macro_mw.fakeram7_256x34 = 1.5
-macro_mw.fakeregfile_64x64 = 2.0
-macro_mw.fakeram7_64x28 = 0.5
+# The memories stand inside the lanes, whose own sign-off run counts them at the specification's figures.
