@@ -33,7 +33,10 @@ Open:
 - Clock skew across all lanes: 106.7 ps against the 100 ps limit in the flat timing of e751a2f, after three
   attempts (`runs/clock_skew.rst`). Insertion (531.9 ps) is within its limit. The architecture's clock
   budgets (lane 200 ps and 30 ps, lane pins 20 ps, port pairs 15 ps) are missed by the same run.
-- 8 router markers in the top, one at the same read-port pin of each lane (`runs/top_route.rst`).
+- Static IR drop at the top: 4.29% on VDD and 4.67% on VSS at a lane against the top's 2.5%.
+- Slew at the top: 8 pins over the 320 ps limit; the ECO round that mends all but one was added after the
+  layout was made, and the top has not been rebuilt with it.
+- 16 end-of-line markers on M5 at two south pins of each lane in the top (`runs/signoff/rfft_top.txt`).
 - Two top mutants survive: the reset value of `product_first` in the FFT rounding and one bit of an FFT
   meta entry, neither of which changes a port or register that the specification defines.
 - The final revision (interference excision) has not started.
@@ -58,7 +61,8 @@ layouts.
 | SRAM macros | 13 a lane, 104 in all | 13 | 8 lanes | 104 | floorplan |
 | SLVT share of cells | <= 25% | 4.06% | 5.93% | 4.3% | lane-final-4, top-final-1 |
 | Channels between lanes | <= 12 um | | 11.592 um, 11.952 um | | top floorplan, e751a2f |
-| Static IR drop | <= 3% (0.5% lane, 2.5% top) | 0.43% | run after the sign-off, see `runs/signoff/rfft_top.txt` | | sign-off runs |
+| Static IR drop | <= 3% (0.5% lane, 2.5% top) | 0.43% | 4.29% VDD, 4.67% VSS (open) | | sign-off runs; top rerun with `--only power,ir` |
+| Power at 1.0 GHz, workload | memories at the specification's figures | 96.2 mW, 81.7 mW of it memories | 778.2 mW, 769.5 mW of it the lanes | | sign-off runs |
 | Sustained workload, samples per 1,000 cycles per lane | 1000 | | 1000 | | top bench `+test=workload` |
 | Mutants | 85% general, 70% control | 86.7%, 90% | 93.3%, 90% | | sign-off runs |
 | Coverage, lines / branches | sign-off | 99.3% / 98.9% | 99.1% / 98.3% | | sign-off runs |
