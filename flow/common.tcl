@@ -514,3 +514,28 @@ proc lane_clock_arrival {} {
     port_registers [llength $port_arrivals] \
     port_mean_ps [format %.2f [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]]
 }
+
+# The detailed route with the design's routing layers, its markers written to FILE.
+proc route_detailed {file} {
+  detailed_route -output_drc $file -bottom_routing_layer $::min_route_layer \
+    -top_routing_layer $::max_route_layer -verbose 1
+}
+
+# An ECO's cells routed: the detailed route again, the fillers back, the wires extracted.
+proc eco_route {} {
+  route_detailed $::env(RESULTS_DIR)/eco_drc.rpt
+  filler_placement $::fill_masters
+  global_connect
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+
+# A routed stage's extracted parasitics, paths at both ends, clock and figures, on the parasitics just extracted.
+proc report_routed_stage {stage} {
+  set results $::env(RESULTS_DIR)
+  write_spef $results/$stage.spef
+  read_spef $results/$stage.spef
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $results/${stage}_paths.rpt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $results/${stage}_hold_paths.rpt
+  report_clock_stage $results/${stage}_clock.rpt
+  report_stage $stage $results/$stage.rpt
+}

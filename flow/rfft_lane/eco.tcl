@@ -28,19 +28,10 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
   repair_hold 0
   detailed_placement
   global_route -end_incremental
-  detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer $min_route_layer \
-    -top_routing_layer $max_route_layer -verbose 1
-  filler_placement $fill_masters
-  global_connect
-  extract_parasitics -ext_model_file $rules
+  eco_route
 }
 
 set_case_analysis 0 [get_ports scan_en]
 check_placement
 write_stage final
-write_spef $results/final.spef
-read_spef $results/final.spef
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $results/final_paths.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $results/final_hold_paths.rpt
-report_clock_stage $results/final_clock.rpt
-report_stage final $results/final.rpt
+report_routed_stage final

@@ -27,15 +27,9 @@ filler_placement $fill_masters
 global_connect
 check_placement
 
-detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer $min_route_layer \
-  -top_routing_layer $max_route_layer -verbose 1
+route_detailed $results/route_drc.rpt
 write_stage route
 
 # extracted timing at both corners
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/route.spef
-read_spef $results/route.spef
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $results/route_paths.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $results/route_hold_paths.rpt
-report_clock_stage $results/route_clock.rpt
-report_stage route $results/route.rpt
+report_routed_stage route
