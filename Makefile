@@ -115,10 +115,18 @@ views-lane: $(LANE)/rfft_lane.lef
 
 $(LANE)/views.stamp: $(LANE)/$(LANE_VIEW_STAGE).odb FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LANE_VIEW_STAGE),$(filter-out FORCE,$^) $(LAYOUT_COMMON) \
-	  constraints/rfft_lane.sdc flow/rfft_lane/setup.tcl flow/rfft_lane/views.tcl $(LANE_ABSTRACT))
+	  constraints/rfft_lane.sdc flow/rfft_lane/setup.tcl flow/rfft_lane/views.tcl $(LANE_ABSTRACT) \
+	  flow/abstract_pins.py)
+
+# The abstract: the layout tool's, with the lane's own wire at each pin given to the pin (flow/abstract_pins.py)
+define abstract_pins
+	$(PYTHON_EXE) flow/abstract_pins.py --bloated $(1)/abstract/bloated.lef --exact $(1)/abstract/exact.lef \
+	  --out $(1)/rfft_lane.lef
+endef
 
 $(LANE)/rfft_lane.lef: $(LANE)/views.stamp
 	VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_CORNER=SS $(call layout,$(LANE),flow/rfft_lane/views.tcl,views_ss)
+	$(call abstract_pins,$(LANE))
 	VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_CORNER=TT $(call layout,$(LANE),flow/rfft_lane/views.tcl,views_tt)
 	VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_CORNER=FF $(call layout,$(LANE),flow/rfft_lane/views.tcl,views_ff)
 
@@ -237,22 +245,33 @@ handoff-final: $(FINAL_VIEWS)
 # Sign-off of both revisions at every level from a clean checkout: the layouts to GDS, the command at each
 # level, then the project's own checks. Every step runs, and the target fails if any did. The base comes first,
 # since the final revision's layouts start from its databases.
+# SIGNOFF_FLAGS passes options to every run of the command: "--record --release" for a release's closing run,
+# which writes the figures to runs/signoff.csv and applies the release bars.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_FLAGS ?=
 signoff: handoff
 	status=0; \
-	signoff run signoff/rfft_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rfft_lane || status=1; \
-	signoff run signoff/rfft_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rfft_top || status=1; \
+	signoff run signoff/rfft_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rfft_lane || status=1; \
+	signoff run signoff/rfft_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rfft_top || status=1; \
 	python3 checks/bump_sources.py --def $(TOP)/final.def --out signoff/rfft_top.bumps.toml --check || status=1; \
 	$(MAKE) check-gates-lane check-scan-top check-reset-top LANE_CHECK_STAGE=final TOP_CHECK_STAGE=final || status=1; \
+	$(MAKE) abstract-pins-selftest || status=1; \
 	$(MAKE) -k figures || status=1; \
 	$(MAKE) handoff-final || status=1; \
-	signoff run signoff/rfft_lane_final.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rfft_lane_final || status=1; \
-	signoff run signoff/rfft_top_final.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rfft_top_final || status=1; \
+	signoff run signoff/rfft_lane_final.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rfft_lane_final || status=1; \
+	signoff run signoff/rfft_top_final.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rfft_top_final || status=1; \
 	$(MAKE) check-lane-clock-final check-lane-clock-final-selftest || status=1; \
 	$(MAKE) check-top-final-frozen check-top-final-frozen-selftest || status=1; \
 	$(MAKE) -k flat-timing figures-utilization FIGURES=build/figures_final LANE=$(FINAL_LANE) TOP=$(FINAL_TOP) \
 	  UTILIZATION_OPTIONS="--target 56 --tolerance 2" || status=1; \
 	exit $$status
+
+# The abstract's own check must fail on the layout tool's abstract, whose obstructions cover the pins.
+.PHONY: abstract-pins-selftest
+abstract-pins-selftest: $(LANE)/rfft_lane.lef
+	@if $(PYTHON_EXE) flow/abstract_pins.py --check-only --bloated $(LANE)/abstract/bloated.lef; then \
+	  echo "abstract-pins-selftest: the check passed the layout tool's abstract"; exit 1; fi
+	@echo "abstract-pins-selftest: the layout tool's abstract fails the check"
 
 # CI subset: the lane through placement, held to the floorplan targets
 ci-flow: place-lane check-floorplan equivalence-lane

@@ -99,10 +99,11 @@ $(FINAL_LANE)/final.gds: $(FINAL_LANE)/final.odb
 
 $(FINAL_LANE)/views.stamp: $(FINAL_LANE)/final.odb FORCE
 	$(call stamp,$(LAYOUT_VERSION),$(FINAL_LANE)/final.odb $(LAYOUT_COMMON) constraints/rfft_lane.sdc \
-	  flow/rfft_lane/setup.tcl flow/rfft_lane/views.tcl $(LANE_ABSTRACT))
+	  flow/rfft_lane/setup.tcl flow/rfft_lane/views.tcl $(LANE_ABSTRACT) flow/abstract_pins.py)
 
 $(FINAL_LANE)/rfft_lane.lef: $(FINAL_LANE)/views.stamp
 	VIEW_STAGE=final VIEW_CORNER=SS $(call layout,$(FINAL_LANE),flow/rfft_lane/views.tcl,views_ss)
+	$(call abstract_pins,$(FINAL_LANE))
 	VIEW_STAGE=final VIEW_CORNER=TT $(call layout,$(FINAL_LANE),flow/rfft_lane/views.tcl,views_tt)
 	VIEW_STAGE=final VIEW_CORNER=FF $(call layout,$(FINAL_LANE),flow/rfft_lane/views.tcl,views_ff)
 
@@ -130,8 +131,8 @@ final-top-final: $(FINAL_TOP)/final.odb
 gds-top-final: $(FINAL_TOP)/final.gds
 
 $(FINAL_TOP)/final.stamp: $(TOP)/final.odb $(FINAL_LANE)/rfft_lane.lef FORCE
-	$(call stamp,$(LAYOUT_VERSION),$(TOP)/final.def $(FINAL_LANE)/rfft_lane.lef $(FINAL_LANE)/rfft_lane_ss.lib \
-	  $(FINAL_LANE)/rfft_lane_ff.lib $(LAYOUT_COMMON) constraints/rfft_top.sdc flow/rfft_top/setup.tcl \
+	$(call stamp,$(LAYOUT_VERSION),$(TOP)/final.def $(TOP)/final.spef $(FINAL_LANE)/rfft_lane.lef \
+	  $(FINAL_LANE)/rfft_lane_ss.lib $(FINAL_LANE)/rfft_lane_ff.lib $(LAYOUT_COMMON) constraints/rfft_top.sdc flow/rfft_top/setup.tcl \
 	  flow/rfft_top/eco_final.tcl)
 
 $(FINAL_TOP)/final.odb: $(FINAL_TOP)/final.stamp

@@ -332,3 +332,39 @@ over the core less the macros. Overflow, hold and DRC figures come with routing 
      -
      -
      - LVS pass after the ECO's reroute (39 shorts before); README
+   * - abstract-1
+     - 12ec186 and the abstract script, clearance 0.05 um
+     - top
+     - final
+     -
+     -
+     -
+     - 0
+     - 24 (router)
+     -
+     -
+     - ``lane_abstract.rst``
+   * - abstract-2 (top-abs)
+     - the abstract script, clearance 0.1 um
+     - top
+     - final; sign-off ``--only routing``
+     - +33.6
+     - 0
+     -
+     - 0
+     - 0 (router), 0 end-of-line markers (check)
+     - 26,320 (flow)
+     -
+     - ``lane_abstract.rst``
+   * - topf-abs
+     - the abstract script, clearance 0.1 um, final top ECO from the base's parasitics
+     - final top
+     - sign-off ``--only lvs,routing,frozen``
+     - +50.3
+     - 0
+     -
+     - 0
+     - 0 (router), 0 end-of-line markers (check)
+     -
+     -
+     - ``lane_abstract.rst``; LVS and frozen pass

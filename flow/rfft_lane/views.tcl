@@ -19,11 +19,10 @@ if {[file exists $results/$stage.spef]} {
 set name [string tolower $corner]
 write_timing_model -library_name rfft_lane_$name $results/rfft_lane_$name.lib
 if {$corner eq "SS"} {
-  if {[info exists ::env(LANE_ABSTRACT)]} {
-    source $::env(LANE_ABSTRACT)
-  } else {
-    write_abstract_lef -bloat_occupied_layers $results/rfft_lane.lef
+  if {![info exists ::env(LANE_ABSTRACT)]} {
+    error "LANE_ABSTRACT must name the script that writes the lane's abstract"
   }
+  source $::env(LANE_ABSTRACT)
 }
 
 # Clock arrival at the lane's registers from its pin, which the top balances its own registers to, and at the
