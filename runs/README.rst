@@ -368,3 +368,15 @@ over the core less the macros. Overflow, hold and DRC figures come with routing 
      -
      -
      - ``lane_abstract.rst``; LVS and frozen pass
+   * - lane-rel
+     - working files of cd8fd06 (lane layout as in closing-1)
+     - lane
+     - sign-off ``--release`` (PASS)
+     - +56.5
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 27,253
+     - 52.00
+     - README

@@ -18,12 +18,17 @@ slave and sequencer in the south strip, under the M8 and M9 supply mesh. The rou
 Status
 ------
 
-The base revision has run end to end from a clean checkout with `make signoff` (the closing run, commit
-505c42c). Its timing, clock, power, IR drop, utilization, SLVT and channel targets are met at both levels. The lane's sign-off verdict is FAIL on its record
-alone: the memory power is now counted once (66.1 mW a lane against the 96.2 mW recorded before), and
-`runs/signoff.csv` has since taken this run's figures. The top's verdict is FAIL on routing (1,422 end-of-line
-markers at the lane pins, from the lane's abstract; the merged layout passes DRC), on its record, and on the
-lane's verdict. Neither level is signed off.
+The base revision has run end to end from a clean checkout with `make signoff` (closing-1, commit 505c42c).
+Its timing, clock, power, IR drop, utilization, SLVT and channel targets are met at both levels. In that run
+the lane's sign-off verdict was FAIL on its record alone (the memory power is now counted once: 66.1 mW a lane
+against the 96.2 mW recorded before), and the top's was FAIL on routing (1,422 end-of-line markers at the lane
+pins, from the lane's abstract), on its record and on the lane's verdict.
+
+Since closing-1: the lane's abstract gives each pin the lane's own wire (`runs/lane_abstract.rst`), and the
+routing checks of both tops on that layout have no end-of-line marker left (runs top-abs and topf-abs,
+`--only`); LVS passes on both. On the unchanged lane layout, `signoff run --release` gave
+`SIGNOFF PASS rfft_lane: 29 passed` (run lane-rel, working files of cd8fd06). The closing run of these files,
+which signs off all four levels and records their figures, has not completed at this commit.
 
 The final revision (interference excision) is built as a patch of `eco/` on a copy of the tree. Its bench,
 model and cases pass in CI. Its lane is laid out from the base lane's floorplan database and its top is an ECO
@@ -34,24 +39,20 @@ verdict is FAIL on its first record alone; the final top's whole sign-off did no
 RTL freeze of the base: commit 6852afb. The lane outline is 4,020 sites by 376 rows (217.08 x 101.52 um), the
 top 510.84 x 461.16 um, both held by the locked limits.
 
-The figures below come from one `make signoff` run from a clean checkout of commit 505c42c (the closing run),
+The figures below come from one `make signoff` run from a clean checkout of commit 505c42c (closing-1, "the closing run" in the table),
 unless a row names another run. Excerpts of its reports are in `runs/signoff/`, and the records of the runs
 that decided something are in `runs/`.
 
 Open:
 
-- Top routing: 566 (M4) and 856 (M5) end-of-line keep-out markers where the top's wires end on the lane pins.
-  The lane's abstract keeps the lane's own wires to each pin as obstructions, so the check sees the same net's
-  metal as another shape; the merged GDS has no DRC violation there. The abstract must carry those wires in the
-  pins (`signoff/pending`).
 - The plan's clock budgets inside the met requirement: lane insertion from its pin 222.3 ps (200), lane skew
   52.0 ps (30), lane pin spread 23.1 ps derated (20), lane port pairs 27.6 ps (15) (`runs/clock_structure.rst`).
-- The lane and top sign-off runs failed their record on figures that this work changed on purpose; the record
-  now holds the closing run's figures, and no run has confirmed it.
-- The final top's whole sign-off has not completed. Its ECO now reroutes the top against the final lanes'
-  abstract: left as the base routed it, the top's wires met the final lanes' own edge wires in 39 shorts (LVS).
-  The rerouted top passes LVS and keeps the base's outline, pins and placement; its routing check shows the
-  same end-of-line markers at the lane pins as the base top.
+- The record (`runs/signoff.csv`) holds closing-1's figures, and none yet for the final top; the top's figures
+  moved with the new abstract (its routes at the lane pins), so the closing run records them again.
+- The final top's whole sign-off has not completed. Its ECO reroutes the top against the final lanes' abstract
+  (left as the base routed it, the top's wires met the final lanes' own edge wires in 39 shorts) and takes its
+  before figures from the base's parasitics. Run topf-abs on this layout: LVS pass, routing 0 markers, frozen
+  outline, pins, pin order and placement unchanged.
 - The final lane's utilization is 54.71% against the plan's about 56%; `make signoff` now reads it with a
   band of 56% +-2.
 - Release 1.0: `signoff run --release` at each level and revision, the tag and the release notes are not done.
@@ -80,7 +81,7 @@ parasitics. Whole-design figures come from the project's flat timing and figure 
 | Mutants | 85% general, 70% control | 86.7%, 90% | 93.3%, 90% | | closing run |
 | Coverage, lines / branches | sign-off | 99.3% / 98.9% | 99.1% / 98.3% | | closing run |
 | DRC, LVS | no error | 0 DRC, LVS pass | 0 DRC, LVS pass | | closing run |
-| Router markers (sign-off routing check) | none | 0 | 1,422 (open) | | closing run |
+| Router markers (sign-off routing check) | none | 0 | 1,422 in closing-1; 0 with the new abstract | | closing run; top-abs (`--only routing,lvs`) |
 | Scan shift, four-state reset | every chain, every control output | 4 of 4 chains, 7 of 7 outputs | 35 of 35 chains, 6 of 6 outputs | | closing run, `make check-*` |
 | Protocol models | no error | tile ownership: 3.9 M states | handshake: 4.3 M states | | `make model` (143bf68) |
 | FFT SQNR, full-scale tone | stated in the specification | 62.1 dB | | | `python3 model/rfft_model.py` |
@@ -90,7 +91,7 @@ The final revision:
 | Target | Limit | Final lane | Final top | Run |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | FAIL on its record only: the configuration had no recorded figures yet; they are recorded now | not complete: the closing run's top sign-off was killed when memory ran out, and its rerun found 39 shorts in LVS and was stopped for the fix | closing run; rerun |
-| LVS, routing markers, frozen items | pass, none, no change | pass, 0, 0 changes | LVS pass, 1,206 markers (open, as the base top's), outline, pins, pin order and placement unchanged | closing run; top-final-lvs (`--only lvs,routing,frozen`, final top ECO of c8b5093 on the closing run's databases) |
+| LVS, routing markers, frozen items | pass, none, no change | pass, 0, 0 changes | LVS pass, 0 markers with the new abstract (1,206 before), outline, pins, pin order and placement unchanged | closing run; topf-abs (`--only lvs,routing,frozen`, working files of cd8fd06) |
 | Outline, pins, pin order against the base | no change | 0, 0, 0 changes | | closing run, frozen check |
 | Clock arrival against the base lane (FR-02) | within 5 ps | mean +3.0 ps, port registers +4.1 ps | | closing run, `make check-lane-clock-final` |
 | Clock insertion, skew over all registers | 600 ps, 100 ps | | 538.5 ps, 85.1 ps (flat timing of both levels) | closing run, flat timing |
