@@ -611,16 +611,16 @@ loads at the ports are a ``BUFx4_ASAP7_75t_L`` and 4 fF at lane pins, and the sa
 edge.
 
 Top cell count. The plan first counted 14,000 cells for the top: the synthesized logic and registers alone.
-The placed and routed top holds nearly twice that. Placement adds about 6,100 repair buffers, most of them on
+The placed and routed top holds nearly twice that. Placement adds about 6,400 repair buffers, most of them on
 the ingest buses and read streams that cross the die through the channels, where a wire of 200 to 450 um
 needs buffering for slew and setup. The clock tree adds about 1,100 buffers for 8,000 registers spread over the
-strips, and the ECO stage about 100 more to balance the tree (``Clocks``). Hold repair adds about 3,200 buffers,
-most of them in the ingest and the read merge, on paths between the top's registers and the lanes' port
-registers: the two ends share only the first part of the clock tree, the derates weigh against the short wire
-between them, and the lanes' port registers arrive about 6 ps after the lanes' mean that the top is balanced
-to. The plan's figure is now 27,000, within the limit
-of 28,000. Cells of the top by kind after each stage of the closing sign-off run (commit 505c42c),
-``checks/cell_counts.py``:
+strips, and the ECO stage about 330 more to balance the tree on extracted wires (``Clocks``). Hold repair adds
+about 2,600 buffers, most of them in the ingest and the read merge, on paths between the top's registers and the
+lanes' port registers: the two ends share only the first part of the clock tree, the derates weigh against the
+short wire between them, and the lanes' port registers arrive a few ps after the lanes' mean that the top is
+balanced to. The plan's figure is now 27,000, within the limit of 28,000. Cells of the top by kind after each
+stage of the layout that the closing sign-off run built (commit cd8fd06), ``checks/cell_counts.py`` on the stage
+netlists; the final revision's ECO adds none:
 
 .. list-table::
    :header-rows: 1
@@ -646,33 +646,33 @@ of 28,000. Cells of the top by kind after each stage of the closing sign-off run
    * - Logic
      - 7,923
      - 7,926
-     - 7,921
-     - 7,921
-     - 7,925
+     - 7,900
+     - 7,900
+     - 7,903
    * - Repair buffers
      -
-     - 6,145
-     - 6,235
-     - 6,181
-     - 6,074
+     - 6,426
+     - 6,419
+     - 6,393
+     - 6,312
    * - Hold buffers
      -
      -
-     - 1,095
-     - 2,590
-     - 3,216
+     - 972
+     - 2,227
+     - 2,598
    * - Clock buffers
      -
      -
-     - 1,096
-     - 1,096
-     - 1,190
+     - 1,104
+     - 1,104
+     - 1,435
    * - Total
      - 15,995
-     - 22,143
-     - 24,419
-     - 25,860
-     - 26,477
+     - 22,424
+     - 24,467
+     - 25,696
+     - 26,320
 
 By unit in the final layout, with a buffer counted in the unit of the nearest named cell that it drives (or,
 failing that, that drives it):
@@ -689,61 +689,61 @@ failing that, that drives it):
      - Clock buffers
      - Total
    * - Read merge (``u_read_merge``)
-     - 6,295
+     - 6,294
      - 160
-     - 5,194
-     - 3,244
-     - 1,419
-     - 862
-     - 17,174
+     - 5,174
+     - 3,239
+     - 1,341
+     - 1,059
+     - 17,267
    * - Ingest (``u_ingest``)
-     - 597
+     - 598
      -
-     - 624
-     - 903
-     - 1,158
-     - 128
-     - 3,410
+     - 625
+     - 984
+     - 726
+     - 149
+     - 3,082
    * - Registers (``u_regs``)
-     - 707
+     - 706
      - 16
-     - 881
-     - 1,337
-     - 165
-     - 170
-     - 3,276
-   * - Sequencer (``u_sequencer``)
-     - 189
-     -
-     - 1,003
+     - 886
+     - 1,486
      - 78
-     - 34
-     - 2
-     - 1,306
+     - 196
+     - 3,368
+   * - Sequencer (``u_sequencer``)
+     - 188
+     -
+     - 998
+     - 81
+     - 6
+     -
+     - 1,273
    * - AHB-Lite slave (``u_ahb``)
      - 92
      -
-     - 206
-     - 179
-     - 402
-     - 10
-     - 889
+     - 201
+     - 186
+     - 405
+     - 15
+     - 899
    * - Resets and synchronizers
-     - 16
+     - 18
      -
-     - 12
-     - 27
-     - 34
+     - 15
+     - 22
+     - 37
      - 7
-     - 96
+     - 99
    * - Ports and clock root
      -
      -
-     - 5
-     - 306
      - 4
-     - 11
-     - 326
+     - 314
+     - 5
+     - 9
+     - 332
 
 Final revision
 --------------
