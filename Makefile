@@ -245,8 +245,9 @@ handoff-final: $(FINAL_VIEWS)
 # Sign-off of both revisions at every level from a clean checkout: the layouts to GDS, the command at each
 # level, then the project's own checks. Every step runs, and the target fails if any did. The base comes first,
 # since the final revision's layouts start from its databases.
-# SIGNOFF_FLAGS passes options to every run of the command: "--record --release" for a release's closing run,
-# which writes the figures to runs/signoff.csv and applies the release bars.
+# SIGNOFF_FLAGS passes options to every run of the command: --record in a closing run writes the figures to
+# runs/signoff.csv, and --release applies the release bars. The command refuses the two in one run, since a
+# release compares its figures with the record.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 signoff: handoff
