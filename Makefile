@@ -121,7 +121,7 @@ $(LANE)/views.stamp: $(LANE)/$(LANE_VIEW_STAGE).odb FORCE
 # The abstract: the layout tool's, with the lane's own wire at each pin given to the pin (flow/abstract_pins.py)
 define abstract_pins
 	$(PYTHON_EXE) flow/abstract_pins.py --bloated $(1)/abstract/bloated.lef --exact $(1)/abstract/exact.lef \
-	  --out $(1)/rfft_lane.lef
+	  --close-cuts V1,V2,V3,V4,V5 --out $(1)/rfft_lane.lef
 endef
 
 $(LANE)/rfft_lane.lef: $(LANE)/views.stamp

@@ -12,7 +12,10 @@ pins, the exact shapes within the edge band (outside the closed interior) that t
 through other shapes on the layer, are the lane's wire at that pin. The output is the bloated abstract with:
 - those wires added to the pin's port;
 - the obstructions on the layer rebuilt as: the bloated shapes less a clearance around the pin wires, the
-  exact shapes of other nets within that clearance, and the closed interior as before.
+  exact shapes of other nets within that clearance, and the closed interior as before;
+- the cut layers of --close-cuts closed over the whole macro. The layout tool's abstract lists no cut shapes,
+  and the top's router, free to reach along a pin's wire, put its own vias beside the lane's via at the pin
+  (two V4 spacing markers of the deck in the closing run of cd8fd06).
 
 The output is then checked: within the edge band, no obstruction on a pin's layer may touch or overlap a
 signal pin's port. --check-only runs that check alone on one abstract, and fails on the layout tool's own
@@ -45,6 +48,7 @@ class Abstract:
         self.pins = {}        # name -> {"use": str, "shapes": {layer: Region}, "port_end": line index}
         self.obs = {}         # layer -> Region
         self.obs_layers = []  # (layer, first line, last line) of each layer's rectangles in OBS
+        self.obs_end = None   # line of the END of OBS
         self.parse()
 
     def dbu(self, text):
@@ -81,6 +85,7 @@ class Abstract:
                 state = "obs"
                 layer = None
             elif state == "obs" and words[0] == "END":
+                self.obs_end = index
                 if layer is not None:
                     self.obs_layers[-1][2] = index - 1
                 state = None
@@ -149,6 +154,8 @@ def main():
     parser.add_argument("--edge", type=float, default=2.0, help="width of the detailed edge band, um")
     parser.add_argument("--clearance", type=float, default=0.1,
                         help="clearance around a pin wire in which only exact shapes stay, um")
+    parser.add_argument("--close-cuts", default="",
+                        help="cut layers, comma-separated, to close over the whole macro in the output")
     parser.add_argument("--check-only", action="store_true")
     args = parser.parse_args()
 
@@ -203,13 +210,20 @@ def main():
             lines.append(f"      LAYER {layer} ;")
             lines.extend(rect_line(bloated, box, "        ") for box in boxes(extra))
         inserts.setdefault(bloated.pins[name]["port_end"], []).extend(lines)
+    longer = sum(1 for line in inserts.values() for text in line if "LAYER" in text)
     replaced = {}
     for layer, first, last in bloated.obs_layers:
         if layer in new_obs:
-            if layer in replaced.values():
-                fail(f"layer {layer} appears twice in the obstructions")
             replaced[first] = (last, [bloated.lines[first]] +
                                [rect_line(bloated, box, "     ") for box in boxes(new_obs[layer])])
+    # Cut layers closed over the whole macro: the layout tool's abstract lists no cut shapes, so the top's router
+    # would put its vias beside the lane's own at a pin.
+    for layer in [layer for layer in args.close_cuts.split(",") if layer]:
+        if layer in bloated.obs:
+            fail(f"cut layer {layer} has obstructions already")
+        width, height = bloated.size
+        inserts.setdefault(bloated.obs_end, []).extend(
+            [f"    LAYER {layer} ;", rect_line(bloated, db.Box(0, 0, width, height), "     ")])
     out = []
     index = 0
     while index < len(bloated.lines):
@@ -233,7 +247,6 @@ def main():
             print(f"obstruction at pin {name} on {layer}: {box}")
         fail(f"{len(found)} pin shapes still touched by obstructions in {args.out}")
     pins = sum(len(layers) for layers in added.values())
-    longer = sum(1 for line in inserts.values() for text in line if "LAYER" in text)
     print(f"abstract_pins: PASS: {pins} signal pins on {', '.join(sorted(wires))} cleared of obstructions, "
           f"{longer} of them extended by the lane's wire; no obstruction touches a signal pin within "
           f"{args.edge} um of the edge in {args.out}")

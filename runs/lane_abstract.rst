@@ -94,3 +94,34 @@ Figures before and after
    * - Final top, end-of-line markers at the lane pins
      - 650 on M4, 556 on M5 (top-final-lvs)
      - 0 (topf-abs: ``--only lvs,routing,frozen`` on the final top's ECO of these files; LVS and frozen pass)
+
+Cut layers (closing-2)
+----------------------
+
+The closing run of cd8fd06 (closing-2) found two markers of the deck at the base top, in the sampled windows:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 4117 s
+        fail rule/V4.S.1-2-3: 2 of 'Min. spacing between V4 : 33nm' at (194.12, 132.95) in rfft_top, (238.93, 360.20) in rfft_top; stock blocks have none
+
+Both lie at a lane pin: (194.12, 132.95) is ``u_lane2``'s south pin ``cfg_rdata[31]`` at its inner end, where
+the lane's own V4 joins the pin to its M4 wire, and (238.93, 360.20) is ``u_lane0``'s east pin
+``dma_req_ready``, where the lane's V4 takes the pin up to an M5 wire at the edge. The top's router had put a
+V4 of the same net beside each. The layout tool's abstract lists no cut shapes at all, so the router saw none
+of the lane's vias; with the pins now carrying their wires, it also found access points deeper on them than
+before, where the lane's vias are.
+
+Fix (abstract-3): the script closes V1 to V5 over the whole lane in the abstract. The top reaches an east pin
+by M4 from the east and a south pin by M5 from the south, and changes layer outside the lane. The lane has no V6
+(its top layer is M6), and the top's V6 arrays feed the lanes' M6 supply pins, so V6 stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - abstract-3
+     - V1 to V5 closed over the lane
+     - the base top's router ends with 0 markers, no pin without access; the final top's ECO reroute too

@@ -3,6 +3,12 @@
 source flow/rfft_top/setup.tcl
 
 read_def $::env(BASE_TOP_DIR)/final.def
+# A DEF holds no global connection rules, and without them the fillers and buffers that the ECO places kept
+# their supply pins on no net (the sign-off's grid check: 327,284 pins, closing run of cd8fd06). The rules are
+# the base's (flow/rfft_top/pdn.tcl).
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
 load_constraints $sdc
 set ::clock_tree_built 1
 load_constraints $sdc
