@@ -380,3 +380,28 @@ over the core less the macros. Overflow, hold and DRC figures come with routing 
      - 27,253
      - 52.00
      - README
+   * - closing-2
+     - cd8fd06
+     - lane, top, final lane, final top
+     - sign-off, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+     - +56.5, +47.7, +49.0, +37.1 flat
+     - 0
+     - +6.3, +3.9, +6.8, +3.1 flat
+     - 0
+     - 0, 2 (deck, V4 at lane pins), 0, not reached
+     - 27,253, 26,320, 28,642, 26,320
+     - 52.00 lane, 54.71 final lane
+     - ``signoff/``, ``lane_abstract.rst``, README; PASS at both lanes; the final top's run was stopped after
+       its grid check failed (supply pins of the ECO on no net)
+   * - abstract-3
+     - a08fa9f
+     - top, final top
+     - final
+     - +33.5, +49.7
+     - 0
+     -
+     - 0
+     - 0, 0 (router)
+     - 26,348, 26,348 (flow)
+     -
+     - ``lane_abstract.rst``

@@ -18,44 +18,44 @@ slave and sequencer in the south strip, under the M8 and M9 supply mesh. The rou
 Status
 ------
 
-The base revision has run end to end from a clean checkout with `make signoff` (closing-1, commit 505c42c).
-Its timing, clock, power, IR drop, utilization, SLVT and channel targets are met at both levels. In that run
-the lane's sign-off verdict was FAIL on its record alone (the memory power is now counted once: 66.1 mW a lane
-against the 96.2 mW recorded before), and the top's was FAIL on routing (1,422 end-of-line markers at the lane
-pins, from the lane's abstract), on its record and on the lane's verdict.
+Closing-2: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit cd8fd06. Its verdicts:
 
-Since closing-1: the lane's abstract gives each pin the lane's own wire (`runs/lane_abstract.rst`), and the
-routing checks of both tops on that layout have no end-of-line marker left (runs top-abs and topf-abs,
-`--only`); LVS passes on both. On the unchanged lane layout, `signoff run --release` gave
-`SIGNOFF PASS rfft_lane: 29 passed` (run lane-rel, working files of cd8fd06). The closing run of these files,
-which signs off all four levels and records their figures, has not completed at this commit.
+    SIGNOFF PASS rfft_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL rfft_top (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS rfft_lane_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    rfft_top_final: stopped after 13 checks, with its grid check failed (below)
 
-The final revision (interference excision) is built as a patch of `eco/` on a copy of the tree. Its bench,
-model and cases pass in CI. Its lane is laid out from the base lane's floorplan database and its top is an ECO
-on the base top's routed layout; their sign-off runs are part of the same `make signoff`. The final lane's
-verdict is FAIL on its first record alone; the final top's whole sign-off did not complete (see Open). Release
-1.0 has not been made.
+The base lane and the final lane are signed off. The base lane also passed `signoff run --release` on the same
+layout (run lane-rel, `SIGNOFF PASS rfft_lane: 29 passed`). The project's checks of the run pass: scan shift
+(4 of 4 lane chains, 35 of 35 top chains), four-state reset (7 of 7, 6 of 6), flat timing against the
+requirement at both revisions, utilization (52.00% base, 54.71% final), SLVT share, channels, taps, memory power,
+the final lane's clock arrival against the base's (+3.03 ps, +4.11 ps) and the final top's frozen comparison
+(outline, 0 of 766 pins, 0 cells moved).
+
+Two faults of closing-2, both fixed after it on the working files and not yet signed off by a whole run:
+
+- The base top's DRC: two V4 spacing markers (33 nm) at lane pins, between the top's via on the pin and the
+  lane's own via under it. The lane's abstract lists no cut shapes, so the top's router could not see the lane's
+  vias; it now closes V1 to V5 over each lane (`runs/lane_abstract.rst`).
+- The final top's grid: 327,284 supply pins on no net. The final top's ECO starts from a DEF, which holds no
+  global connection rules; it now sets the base's rules before it places cells.
+
+The fixed tops route with 0 markers, and the final top's supply pins are all tied (0 of 397,940 on no net).
+Neither top is signed off at this commit; the next whole `make signoff` decides them.
 
 RTL freeze of the base: commit 6852afb. The lane outline is 4,020 sites by 376 rows (217.08 x 101.52 um), the
 top 510.84 x 461.16 um, both held by the locked limits.
 
-The figures below come from one `make signoff` run from a clean checkout of commit 505c42c (closing-1, "the closing run" in the table),
-unless a row names another run. Excerpts of its reports are in `runs/signoff/`, and the records of the runs
-that decided something are in `runs/`.
+The figures below come from closing-2 (commit cd8fd06) unless a row names another run. Excerpts of its reports
+are in `runs/signoff/`, its figures in `runs/signoff.csv`, and the records of the runs that decided something in
+`runs/`.
 
 Open:
 
-- The plan's clock budgets inside the met requirement: lane insertion from its pin 222.3 ps (200), lane skew
-  52.0 ps (30), lane pin spread 23.1 ps derated (20), lane port pairs 27.6 ps (15) (`runs/clock_structure.rst`).
-- The record (`runs/signoff.csv`) holds closing-1's figures, and none yet for the final top; the top's figures
-  moved with the new abstract (its routes at the lane pins), so the closing run records them again.
-- The final top's whole sign-off has not completed. Its ECO reroutes the top against the final lanes' abstract
-  (left as the base routed it, the top's wires met the final lanes' own edge wires in 39 shorts) and takes its
-  before figures from the base's parasitics. Run topf-abs on this layout: LVS pass, routing 0 markers, frozen
-  outline, pins, pin order and placement unchanged.
-- The final lane's utilization is 54.71% against the plan's about 56%; `make signoff` now reads it with a
-  band of 56% +-2.
-- Release 1.0: `signoff run --release` at each level and revision, the tag and the release notes are not done.
+- Both tops: a whole sign-off of the fixes above.
+- The plan's clock budgets inside the met requirement: lane insertion from its pin 221.5 ps (200), lane skew
+  52.0 ps (30), lane pin spread 25.6 ps derated (20), lane port pairs 30.6 ps (15) (`runs/clock_structure.rst`).
+- Release 1.0: `signoff run --release` at the top and final levels, the tag and the release notes are not done.
 
 Targets against results
 -----------------------
@@ -65,24 +65,24 @@ parasitics. Whole-design figures come from the project's flat timing and figure 
 
 | Target | Limit | Lane | Top | Whole design | Run |
 |---|---|---|---|---|---|
-| Core clock, setup WNS | 1.0 GHz, >= 0 ps | +56.5 ps | +17.6 ps | +13.6 ps flat | closing run, sign-off and flat timing |
-| Hold WNS (FF) | >= 0 ps | +6.3 ps | +7.5 ps | +6.5 ps flat | closing run |
-| Clock insertion, derated | <= 600 ps (200 lane, 360 top) | 206.2 ps alone, 222.3 ps in the top | 309.2 ps to the lane pins | 529.1 ps | closing run, flat timing |
-| Clock skew, derated | <= 100 ps (30 lane, 20 lane pins) | 27.8 ps alone, 52.0 ps in the top | lane pins 23.1 ps | 76.7 ps | closing run, flat timing |
-| Port register pairs across a lane edge | 15 ps (budget) | | | 27.6 ps worst, 672 of 1,520 over | closing run, flat timing |
-| Utilization, routed lane | 52% (base) | 52.00% | | | closing run, `make figures` |
-| Cells placed | 48,000 lane, 28,000 top (limits) | 27,253 | 26,477 | 244,501 | closing run |
+| Core clock, setup WNS | 1.0 GHz, >= 0 ps | +56.5 ps | +47.7 ps | +40.3 ps flat | closing-2, sign-off and flat timing |
+| Hold WNS (FF) | >= 0 ps | +6.3 ps | +3.9 ps | +3.2 ps flat | closing-2 |
+| Clock insertion, derated | <= 600 ps (200 lane, 360 top) | 206.2 ps alone, 221.5 ps in the top | 319.3 ps to the lane pins | 541.4 ps | closing-2, flat timing |
+| Clock skew, derated | <= 100 ps (30 lane, 20 lane pins) | 27.8 ps alone, 52.0 ps in the top | lane pins 25.6 ps | 81.6 ps | closing-2, flat timing |
+| Port register pairs across a lane edge | 15 ps (budget) | | | 30.6 ps worst, 677 of 1,520 over | closing-2, flat timing |
+| Utilization, routed lane | 52% (base) | 52.00% | | | closing-2, `make figures` |
+| Cells placed | 48,000 lane, 28,000 top (limits) | 27,253 | 26,320 | 244,344 | closing-2 |
 | SRAM macros | 13 a lane, 104 in all | 13 | 8 lanes | 104 | floorplan |
-| SLVT share of cells | <= 25% | 5.98% | 6.61% | 6.05% | closing run, `make figures` |
-| Channels between lanes | <= 12 um | | 11.592 um, 11.952 um | | closing run, `make figures` |
-| Static IR drop | <= 3% (0.5% lane, 2.5% top) | 0.38% | 0.98% | | closing run |
-| Power at 1.0 GHz, workload | memories at least at the specification's figures | 66.1 mW, 51.6 mW of it memories | 537.4 mW, 528.7 mW of it the lanes | | closing run |
-| Sustained workload, samples per 1,000 cycles per lane | 1000 | | 1000 | | closing run, top bench |
-| Mutants | 85% general, 70% control | 86.7%, 90% | 93.3%, 90% | | closing run |
-| Coverage, lines / branches | sign-off | 99.3% / 98.9% | 99.1% / 98.3% | | closing run |
-| DRC, LVS | no error | 0 DRC, LVS pass | 0 DRC, LVS pass | | closing run |
-| Router markers (sign-off routing check) | none | 0 | 1,422 in closing-1; 0 with the new abstract | | closing run; top-abs (`--only routing,lvs`) |
-| Scan shift, four-state reset | every chain, every control output | 4 of 4 chains, 7 of 7 outputs | 35 of 35 chains, 6 of 6 outputs | | closing run, `make check-*` |
+| SLVT share of cells | <= 25% | 5.98% | 8.13% | 6.21% | closing-2, `make figures` |
+| Channels between lanes | <= 12 um | | 11.592 um, 11.952 um | | closing-2, `make figures` |
+| Static IR drop | <= 3% (0.5% lane, 2.5% top) | 0.38% | 1.09% | | closing-2 |
+| Power at 1.0 GHz, workload | memories at least at the specification's figures | 66.1 mW, 51.6 mW of it memories | 538.1 mW, 528.7 mW of it the lanes | | closing-2 |
+| Sustained workload, samples per 1,000 cycles per lane | 1000 | | 1000 | | closing-2, top bench |
+| Mutants | 85% general, 70% control | 86.7%, 90% | 93.3%, 90% | | closing-2 |
+| Coverage, lines / branches | sign-off | 99.3% / 98.9% | 99.1% / 98.3% | | closing-2 |
+| DRC, LVS | no error | 0 DRC, LVS pass | 2 DRC (V4 spacing at lane pins, fixed since), LVS pass | | closing-2 |
+| Router markers (sign-off routing check) | none | 0 | 0 (1,422 in closing-1, before the abstract's fix) | | closing-2 |
+| Scan shift, four-state reset | every chain, every control output | 4 of 4 chains, 7 of 7 outputs | 35 of 35 chains, 6 of 6 outputs | | closing-2, `make check-*` |
 | Protocol models | no error | tile ownership: 3.9 M states | handshake: 4.3 M states | | `make model` (143bf68) |
 | FFT SQNR, full-scale tone | stated in the specification | 62.1 dB | | | `python3 model/rfft_model.py` |
 
@@ -90,19 +90,19 @@ The final revision:
 
 | Target | Limit | Final lane | Final top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL on its record only: the configuration had no recorded figures yet; they are recorded now | not complete: the closing run's top sign-off was killed when memory ran out, and its rerun found 39 shorts in LVS and was stopped for the fix | closing run; rerun |
-| LVS, routing markers, frozen items | pass, none, no change | pass, 0, 0 changes | LVS pass, 0 markers with the new abstract (1,206 before), outline, pins, pin order and placement unchanged | closing run; topf-abs (`--only lvs,routing,frozen`, working files of cd8fd06) |
-| Outline, pins, pin order against the base | no change | 0, 0, 0 changes | | closing run, frozen check |
-| Clock arrival against the base lane (FR-02) | within 5 ps | mean +3.0 ps, port registers +4.1 ps | | closing run, `make check-lane-clock-final` |
-| Clock insertion, skew over all registers | 600 ps, 100 ps | | 538.5 ps, 85.1 ps (flat timing of both levels) | closing run, flat timing |
-| Core clock, setup WNS / hold WNS (FF) | >= 0 ps | +49.0 ps / +6.8 ps | | closing run |
-| Utilization, routed lane (project's script) | the plan's 56% | 54.71% | | closing run's layout, `checks/design_figures.py` |
-| Cells placed | 48,000 | 28,642 (base 27,253) | | closing run |
-| Power at 1.0 GHz, workload | | 66.9 mW, 51.6 mW of it memories | | closing run |
-| Static IR drop | 0.5% lane | 0.37% | | closing run |
-| Mutants, coverage | 85% / 70%, sign-off | 86.7%, 90%; 99.4% / 99.1% | | closing run |
-| DRC, LVS, router markers | none | 0, pass, 0 | | closing run |
-| Sustained workload | 1000 per 1,000 cycles | | 1000 in every lane, with excision on | CI dry run of 19c6950, top-final-function |
+| Sign-off verdict | SIGNOFF PASS | PASS | not complete: stopped after its grid check failed on supply pins on no net (fixed since) | closing-2 |
+| LVS, routing markers, frozen items | pass, none, no change | pass, 0, 0 changes | LVS pass, 0 markers, outline, pins, pin order and placement unchanged | closing-2 (lane); topf-abs (`--only lvs,routing,frozen`, working files of cd8fd06) |
+| Outline, pins, pin order against the base | no change | 0, 0, 0 changes | 0 of 766 pins changed, 0 cells moved, removed, resized or added | closing-2, frozen checks |
+| Clock arrival against the base lane (FR-02) | within 5 ps | mean +3.03 ps, port registers +4.11 ps | | closing-2, `make check-lane-clock-final` |
+| Clock insertion, skew over all registers | 600 ps, 100 ps | | 548.6 ps, 91.0 ps (flat timing of both levels) | closing-2, flat timing |
+| Core clock, setup WNS / hold WNS (FF) | >= 0 ps | +49.0 ps / +6.8 ps | +37.1 ps / +3.1 ps flat | closing-2 |
+| Utilization, routed lane (project's script) | the plan's 56% | 54.71% | | closing-2, `checks/design_figures.py` |
+| Cells placed | 48,000 lane, 28,000 top (limits) | 28,642 (base 27,253) | 26,320 (the ECO adds none) | closing-2 |
+| Power at 1.0 GHz, workload | | 66.9 mW, 51.6 mW of it memories | not measured (stopped) | closing-2 |
+| Static IR drop | 0.5% lane, 2.5% top | 0.37% | not measured (stopped) | closing-2 |
+| Mutants, coverage | 85% / 70%, sign-off | 86.7%, 90%; 99.4% / 99.1% | coverage 99.1% / 98.3% (mutants not reached) | closing-2 |
+| DRC, LVS, router markers | none | 0, pass, 0 | not reached; LVS pass and 0 markers in topf-abs | closing-2 |
+| Sustained workload | 1000 per 1,000 cycles | | 1000 in every lane, with excision on | closing-2 (final top bench) |
 
 Documents
 ---------
