@@ -68,8 +68,8 @@ Clock
 
 ``clk`` enters at the southwest corner from the PLL and must be driven there with the clock's own edge. One tree
 from the pin clocks the top's registers and the lane pins; the lanes' own trees start at the middle of each
-lane's south edge. Insertion and skew over all ``clk`` registers of both levels, derated at SS, from the flat timing of the closing
-sign-off run (base: commit 505c42c):
+lane's south edge. Insertion and skew over all ``clk`` registers of both levels, derated at SS, from the flat
+timing of the closing sign-off run named in the README (closing-2, commit cd8fd06):
 
 .. list-table::
    :header-rows: 1
@@ -80,12 +80,12 @@ sign-off run (base: commit 505c42c):
      - Final
    * - Insertion, latest register
      - 600 ps
-     - 529.1 ps
-     - 538.5 ps
+     - 541.4 ps
+     - 548.6 ps
    * - Skew over all registers
      - 100 ps
-     - 76.7 ps
-     - 85.1 ps
+     - 81.6 ps
+     - 91.0 ps
 
 ``hclk`` is asynchronous to ``clk``, 400 MHz, with a tree of its own from the south edge.
 
@@ -163,6 +163,8 @@ Open items
 ----------
 
 The open items of each revision stand in ``signoff/pending`` with their figures and causes, and in the README.
-At this revision of the notes: the base top's routing check counts end-of-line markers where the top's wires end
-on the lane pins, because the lane's abstract keeps the lane's own wires to its pins as obstructions (the merged
-layout passes DRC); the plan's clock budgets inside the met requirement are missed; release 1.0 has not been made.
+At this revision of the notes (closing-2, commit cd8fd06, and the fixes after it): both lanes are signed off;
+both tops await a whole sign-off of two fixes (the lane abstract's closed cut layers, after two V4 spacing
+markers at lane pins, and the final top ECO's supply connections); the plan's clock budgets inside the met
+requirement are missed (lane insertion from its pin, lane skew, lane pin spread and lane port pairs); release
+1.0 has not been made.
