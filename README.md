@@ -41,7 +41,11 @@ Two faults of closing-2, both fixed after it on the working files and not yet si
   global connection rules; it now sets the base's rules before it places cells.
 
 The fixed tops route with 0 markers, and the final top's supply pins are all tied (0 of 397,940 on no net).
-Neither top is signed off at this commit; the next whole `make signoff` decides them.
+Closing-3, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of b94445c (the fixes), is running at this
+commit; its first two verdicts:
+
+    SIGNOFF PASS rfft_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rfft_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 RTL freeze of the base: commit 6852afb. The lane outline is 4,020 sites by 376 rows (217.08 x 101.52 um), the
 top 510.84 x 461.16 um, both held by the locked limits.
