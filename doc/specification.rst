@@ -614,13 +614,13 @@ Top cell count. The plan first counted 14,000 cells for the top: the synthesized
 The placed and routed top holds nearly twice that. Placement adds about 6,400 repair buffers, most of them on
 the ingest buses and read streams that cross the die through the channels, where a wire of 200 to 450 um
 needs buffering for slew and setup. The clock tree adds about 1,100 buffers for 8,000 registers spread over the
-strips, and the ECO stage about 330 more to balance the tree on extracted wires (``Clocks``). Hold repair adds
+strips, and the ECO stage about 340 more to balance the tree on extracted wires (``Clocks``). Hold repair adds
 about 2,600 buffers, most of them in the ingest and the read merge, on paths between the top's registers and the
 lanes' port registers: the two ends share only the first part of the clock tree, the derates weigh against the
 short wire between them, and the lanes' port registers arrive a few ps after the lanes' mean that the top is
 balanced to. The plan's figure is now 27,000, within the limit of 28,000. Cells of the top by kind after each
-stage of the layout that the closing sign-off run built (commit cd8fd06), ``checks/cell_counts.py`` on the stage
-netlists; the final revision's ECO adds none:
+stage of the layout of the closing sign-off run (closing-3, commit b94445c), ``checks/cell_counts.py`` on the
+stage netlists; the final revision's ECO adds none:
 
 .. list-table::
    :header-rows: 1
@@ -654,25 +654,25 @@ netlists; the final revision's ECO adds none:
      - 6,426
      - 6,419
      - 6,393
-     - 6,312
+     - 6,304
    * - Hold buffers
      -
      -
      - 972
      - 2,227
-     - 2,598
+     - 2,627
    * - Clock buffers
      -
      -
      - 1,104
      - 1,104
-     - 1,435
+     - 1,442
    * - Total
      - 15,995
      - 22,424
      - 24,467
      - 25,696
-     - 26,320
+     - 26,348
 
 By unit in the final layout, with a buffer counted in the unit of the nearest named cell that it drives (or,
 failing that, that drives it):
@@ -693,25 +693,25 @@ failing that, that drives it):
      - 160
      - 5,174
      - 3,239
-     - 1,341
-     - 1,059
-     - 17,267
+     - 1,351
+     - 1,067
+     - 17,285
    * - Ingest (``u_ingest``)
      - 598
      -
      - 625
-     - 984
-     - 726
+     - 976
+     - 745
      - 149
-     - 3,082
+     - 3,093
    * - Registers (``u_regs``)
      - 706
      - 16
      - 886
      - 1,486
      - 78
-     - 196
-     - 3,368
+     - 195
+     - 3,367
    * - Sequencer (``u_sequencer``)
      - 188
      -
@@ -725,17 +725,17 @@ failing that, that drives it):
      -
      - 201
      - 186
-     - 405
+     - 404
      - 15
-     - 899
+     - 898
    * - Resets and synchronizers
      - 18
      -
      - 15
      - 22
-     - 37
+     - 38
      - 7
-     - 99
+     - 100
    * - Ports and clock root
      -
      -
