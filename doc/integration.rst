@@ -69,7 +69,7 @@ Clock
 ``clk`` enters at the southwest corner from the PLL and must be driven there with the clock's own edge. One tree
 from the pin clocks the top's registers and the lane pins; the lanes' own trees start at the middle of each
 lane's south edge. Insertion and skew over all ``clk`` registers of both levels, derated at SS, from the flat
-timing of the closing sign-off run named in the README (closing-2, commit cd8fd06):
+timing of the closing sign-off run named in the README (closing-3, commit b94445c):
 
 .. list-table::
    :header-rows: 1
@@ -80,12 +80,12 @@ timing of the closing sign-off run named in the README (closing-2, commit cd8fd0
      - Final
    * - Insertion, latest register
      - 600 ps
-     - 541.4 ps
-     - 548.6 ps
+     - 544.2 ps
+     - 549.2 ps
    * - Skew over all registers
      - 100 ps
-     - 81.6 ps
-     - 91.0 ps
+     - 82.1 ps
+     - 91.6 ps
 
 ``hclk`` is asynchronous to ``clk``, 400 MHz, with a tree of its own from the south edge.
 
@@ -108,7 +108,7 @@ VSS at (40 + 40i, 40 + 40j) um (``signoff/rfft_top.bumps.toml``, written from th
 
 The static IR limit is 3% for each rail, shared out as 2.5% to the top and 0.5% to each lane, since the drops add.
 
-Power and drop from the sign-off runs of the closing run; the power is an estimate, since the memories' power
+Power and drop from the sign-off runs of closing-3 (commit b94445c); the power is an estimate, since the memories' power
 is their typical model's at every corner (``doc/specification.rst``, Power and supply grid).
 
 .. list-table::
@@ -118,11 +118,11 @@ is their typical model's at every corner (``doc/specification.rst``, Power and s
      - Base
      - Final
    * - Power at SS, 1.0 GHz, top (estimate)
-     - 537.4 mW
-     - not yet measured
+     - 538.1 mW
+     - 544.7 mW
    * - IR drop, worst rail, top
-     - 0.98%
-     - not yet measured
+     - 1.09%
+     - 1.10%
    * - IR drop, worst rail, lane
      - 0.38%
      - 0.37%
@@ -163,8 +163,7 @@ Open items
 ----------
 
 The open items of each revision stand in ``signoff/pending`` with their figures and causes, and in the README.
-At this revision of the notes (closing-2, commit cd8fd06, and the fixes after it): both lanes are signed off;
-both tops await a whole sign-off of two fixes (the lane abstract's closed cut layers, after two V4 spacing
-markers at lane pins, and the final top ECO's supply connections); the plan's clock budgets inside the met
-requirement are missed (lane insertion from its pin, lane skew, lane pin spread and lane port pairs); release
-1.0 has not been made.
+At this revision of the notes (closing-3, commit b94445c): both revisions are signed off at both levels. Open:
+the plan's clock budgets inside the met requirement (lane insertion from its pin 221.5 ps against 200 ps, lane
+skew 52.0 ps against 30 ps, lane pin spread 26.2 ps against 20 ps, lane port pairs 31.4 ps against 15 ps); the
+release runs (``signoff run --release``) of the base top, the final lane and the final top, and release 1.0.

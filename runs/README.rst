@@ -405,3 +405,15 @@ over the core less the macros. Overflow, hold and DRC figures come with routing 
      - 26,348, 26,348 (flow)
      -
      - ``lane_abstract.rst``
+   * - closing-3
+     - b94445c, build folder of closing-2
+     - lane, top, final lane, final top
+     - sign-off, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout; PASS at all four
+     - +56.5, +45.5, +49.0, +46.4; +37.9 and +36.3 flat
+     - 0
+     - +6.3, +4.0, +6.8, +4.0; +5.3 and +5.3 flat
+     - 0
+     - 0, 0, 0, 0
+     - 27,253, 26,348, 28,642, 26,348
+     - 52.00 lane, 54.71 final lane
+     - ``signoff/``, README

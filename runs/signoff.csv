@@ -24,16 +24,30 @@ rfft_lane_final,synth_cells,25856
 rfft_lane_final,timed_endpoints,33890
 rfft_lane_final,wire_length_um,234141
 rfft_top,bench_samples_per_kcycle,1000
-rfft_top,cell_area_um2,4843.94
+rfft_top,cell_area_um2,4846.93
 rfft_top,core_area_um2,235579
 rfft_top,die_area_um2,235579
 rfft_top,excepted_endpoints,1948
 rfft_top,exceptions,8
-rfft_top,hold_slack_ns,0.003927
+rfft_top,hold_slack_ns,0.004048
 rfft_top,max_delays_ns,1
 rfft_top,period_ns,1
-rfft_top,power_mw,538.055
-rfft_top,setup_slack_ns,0.04773
+rfft_top,power_mw,538.07
+rfft_top,setup_slack_ns,0.045508
 rfft_top,synth_cells,15995
 rfft_top,timed_endpoints,34074
-rfft_top,wire_length_um,651441
+rfft_top,wire_length_um,651893
+rfft_top_final,bench_samples_per_kcycle,1000
+rfft_top_final,cell_area_um2,4846.93
+rfft_top_final,core_area_um2,235579
+rfft_top_final,die_area_um2,235579
+rfft_top_final,excepted_endpoints,1948
+rfft_top_final,exceptions,8
+rfft_top_final,hold_slack_ns,0.004048
+rfft_top_final,max_delays_ns,1
+rfft_top_final,period_ns,1
+rfft_top_final,power_mw,544.742
+rfft_top_final,setup_slack_ns,0.046408
+rfft_top_final,synth_cells,15995
+rfft_top_final,timed_endpoints,34074
+rfft_top_final,wire_length_um,651907

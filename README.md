@@ -18,48 +18,46 @@ slave and sequencer in the south strip, under the M8 and M9 supply mesh. The rou
 Status
 ------
 
-Closing-2: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit cd8fd06. Its verdicts:
-
-    SIGNOFF PASS rfft_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL rfft_top (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
-    SIGNOFF PASS rfft_lane_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    rfft_top_final: stopped after 13 checks, with its grid check failed (below)
-
-The base lane and the final lane are signed off. The base lane also passed `signoff run --release` on the same
-layout (run lane-rel, `SIGNOFF PASS rfft_lane: 29 passed`). The project's checks of the run pass: scan shift
-(4 of 4 lane chains, 35 of 35 top chains), four-state reset (7 of 7, 6 of 6), flat timing against the
-requirement at both revisions, utilization (52.00% base, 54.71% final), SLVT share, channels, taps, memory power,
-the final lane's clock arrival against the base's (+3.03 ps, +4.11 ps) and the final top's frozen comparison
-(outline, 0 of 766 pins, 0 cells moved).
-
-Two faults of closing-2, both fixed after it on the working files and not yet signed off by a whole run:
-
-- The base top's DRC: two V4 spacing markers (33 nm) at lane pins, between the top's via on the pin and the
-  lane's own via under it. The lane's abstract lists no cut shapes, so the top's router could not see the lane's
-  vias; it now closes V1 to V5 over each lane (`runs/lane_abstract.rst`).
-- The final top's grid: 327,284 supply pins on no net. The final top's ECO starts from a DEF, which holds no
-  global connection rules; it now sets the base's rules before it places cells.
-
-The fixed tops route with 0 markers, and the final top's supply pins are all tied (0 of 397,940 on no net).
-Closing-3, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of b94445c (the fixes), is running at this
-commit; its first two verdicts:
+Closing-3: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit b94445c, with the build folder
+of the run before it (closing-2, cd8fd06), from which make redid every stage whose inputs had changed. Its
+verdicts:
 
     SIGNOFF PASS rfft_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rfft_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS rfft_lane_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rfft_top_final: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Both revisions are signed off at both levels. The run wrote the figures to `runs/signoff.csv`, so its record check reads "not compared";
+`signoff run --release`, which compares with that record, has run on the base lane only (run lane-rel on the
+same lane layout: `SIGNOFF PASS rfft_lane: 29 passed`).
+
+The project's checks of the run pass: scan shift (4 of 4 lane chains, 35 of 35 top chains), four-state reset
+(7 of 7, 6 of 6), the lane abstract's check (and its self-test on the layout tool's abstract), the bump plan
+against the routed top, flat timing against the requirement at both revisions, utilization (52.00% base, 54.71%
+final against the plan's 56% +-2), SLVT share, channels, taps, memory power, the final lane's clock arrival
+against the base's (+3.03 ps mean, +4.11 ps at the port registers, within 5 ps) and the final top's frozen
+comparison (outline, 0 of 766 pins, 0 cells moved, removed, resized or added). The flat timing target fails on
+the plan's budgets inside the met requirement, so `make signoff` ends with an error; that item is open below.
+
+What changed since closing-1 (505c42c): the lane abstract gives each pin the lane's own wire and closes the cut
+layers over the lane (1,422 end-of-line markers at the base top and 1,206 at the final top gone, and the two V4
+markers of closing-2 with them, `runs/lane_abstract.rst`), and the final top's ECO ties the supply pins of the
+cells it places.
 
 RTL freeze of the base: commit 6852afb. The lane outline is 4,020 sites by 376 rows (217.08 x 101.52 um), the
 top 510.84 x 461.16 um, both held by the locked limits.
 
-The figures below come from closing-2 (commit cd8fd06) unless a row names another run. Excerpts of its reports
+The figures below come from closing-3 (commit b94445c) unless a row names another run. Excerpts of its reports
 are in `runs/signoff/`, its figures in `runs/signoff.csv`, and the records of the runs that decided something in
 `runs/`.
 
 Open:
 
-- Both tops: a whole sign-off of the fixes above.
-- The plan's clock budgets inside the met requirement: lane insertion from its pin 221.5 ps (200), lane skew
-  52.0 ps (30), lane pin spread 25.6 ps derated (20), lane port pairs 30.6 ps (15) (`runs/clock_structure.rst`).
-- Release 1.0: `signoff run --release` at the top and final levels, the tag and the release notes are not done.
+- The plan's clock budgets inside the met requirement (`signoff/pending`, row flat_timing): lane insertion from
+  its pin 221.5 ps (200), lane skew 52.0 ps (30), lane pin spread 26.2 ps derated (20), lane port pairs 31.4 ps
+  (15). The lane's own tree sets the first two; the structures tried are in `runs/clock_structure.rst`.
+- Release 1.0 is not made: `signoff run --release` has not run at the base top, the final lane or the final
+  top, and the tag is not set.
 
 Targets against results
 -----------------------
@@ -69,24 +67,24 @@ parasitics. Whole-design figures come from the project's flat timing and figure 
 
 | Target | Limit | Lane | Top | Whole design | Run |
 |---|---|---|---|---|---|
-| Core clock, setup WNS | 1.0 GHz, >= 0 ps | +56.5 ps | +47.7 ps | +40.3 ps flat | closing-2, sign-off and flat timing |
-| Hold WNS (FF) | >= 0 ps | +6.3 ps | +3.9 ps | +3.2 ps flat | closing-2 |
-| Clock insertion, derated | <= 600 ps (200 lane, 360 top) | 206.2 ps alone, 221.5 ps in the top | 319.3 ps to the lane pins | 541.4 ps | closing-2, flat timing |
-| Clock skew, derated | <= 100 ps (30 lane, 20 lane pins) | 27.8 ps alone, 52.0 ps in the top | lane pins 25.6 ps | 81.6 ps | closing-2, flat timing |
-| Port register pairs across a lane edge | 15 ps (budget) | | | 30.6 ps worst, 677 of 1,520 over | closing-2, flat timing |
-| Utilization, routed lane | 52% (base) | 52.00% | | | closing-2, `make figures` |
-| Cells placed | 48,000 lane, 28,000 top (limits) | 27,253 | 26,320 | 244,344 | closing-2 |
+| Core clock, setup WNS | 1.0 GHz, >= 0 ps | +56.5 ps | +45.5 ps | +37.9 ps flat | closing-3, sign-off and flat timing |
+| Hold WNS (FF) | >= 0 ps | +6.3 ps | +4.0 ps | +5.3 ps flat | closing-3 |
+| Clock insertion, derated | <= 600 ps (200 lane, 360 top) | 206.2 ps alone, 221.5 ps in the top | 319.8 ps to the lane pins | 544.2 ps | closing-3, flat timing |
+| Clock skew, derated | <= 100 ps (30 lane, 20 lane pins) | 27.8 ps alone, 52.0 ps in the top | lane pins 26.2 ps | 82.1 ps | closing-3, flat timing |
+| Port register pairs across a lane edge | 15 ps (budget) | | | 31.4 ps worst, 663 of 1,520 over | closing-3, flat timing |
+| Utilization, routed lane | 52% (base) | 52.00% | | | closing-3, `make figures` |
+| Cells placed | 48,000 lane, 28,000 top (limits) | 27,253 | 26,348 | 244,372 | closing-3 |
 | SRAM macros | 13 a lane, 104 in all | 13 | 8 lanes | 104 | floorplan |
-| SLVT share of cells | <= 25% | 5.98% | 8.13% | 6.21% | closing-2, `make figures` |
-| Channels between lanes | <= 12 um | | 11.592 um, 11.952 um | | closing-2, `make figures` |
-| Static IR drop | <= 3% (0.5% lane, 2.5% top) | 0.38% | 1.09% | | closing-2 |
-| Power at 1.0 GHz, workload | memories at least at the specification's figures | 66.1 mW, 51.6 mW of it memories | 538.1 mW, 528.7 mW of it the lanes | | closing-2 |
-| Sustained workload, samples per 1,000 cycles per lane | 1000 | | 1000 | | closing-2, top bench |
-| Mutants | 85% general, 70% control | 86.7%, 90% | 93.3%, 90% | | closing-2 |
-| Coverage, lines / branches | sign-off | 99.3% / 98.9% | 99.1% / 98.3% | | closing-2 |
-| DRC, LVS | no error | 0 DRC, LVS pass | 2 DRC (V4 spacing at lane pins, fixed since), LVS pass | | closing-2 |
-| Router markers (sign-off routing check) | none | 0 | 0 (1,422 in closing-1, before the abstract's fix) | | closing-2 |
-| Scan shift, four-state reset | every chain, every control output | 4 of 4 chains, 7 of 7 outputs | 35 of 35 chains, 6 of 6 outputs | | closing-2, `make check-*` |
+| SLVT share of cells | <= 25% | 5.98% | 8.15% | 6.21% | closing-3, `make figures` |
+| Channels between lanes | <= 12 um | | 11.592 um, 11.952 um | | closing-3, `make figures` |
+| Static IR drop | <= 3% (0.5% lane, 2.5% top) | 0.38% | 1.09% | | closing-3 |
+| Power at 1.0 GHz, workload | memories at least at the specification's figures | 66.1 mW, 51.6 mW of it memories | 538.1 mW, 528.7 mW of it the lanes | | closing-3 |
+| Sustained workload, samples per 1,000 cycles per lane | 1000 | | 1000 | | closing-3, top bench |
+| Mutants | 85% general, 70% control | 86.7%, 90% | 93.3%, 90% | | closing-3 |
+| Coverage, lines / branches | sign-off | 99.3% / 98.9% | 99.1% / 98.3% | | closing-3 |
+| DRC, LVS | no error | 0 DRC, LVS pass | 0 DRC (2 in closing-2, before the closed cut layers), LVS pass | | closing-3 |
+| Router markers (sign-off routing check) | none | 0 | 0 (1,422 in closing-1, before the abstract's fix) | | closing-3 |
+| Scan shift, four-state reset | every chain, every control output | 4 of 4 chains, 7 of 7 outputs | 35 of 35 chains, 6 of 6 outputs | | closing-3, `make check-*` |
 | Protocol models | no error | tile ownership: 3.9 M states | handshake: 4.3 M states | | `make model` (143bf68) |
 | FFT SQNR, full-scale tone | stated in the specification | 62.1 dB | | | `python3 model/rfft_model.py` |
 
@@ -94,19 +92,19 @@ The final revision:
 
 | Target | Limit | Final lane | Final top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | not complete: stopped after its grid check failed on supply pins on no net (fixed since) | closing-2 |
-| LVS, routing markers, frozen items | pass, none, no change | pass, 0, 0 changes | LVS pass, 0 markers, outline, pins, pin order and placement unchanged | closing-2 (lane); topf-abs (`--only lvs,routing,frozen`, working files of cd8fd06) |
-| Outline, pins, pin order against the base | no change | 0, 0, 0 changes | 0 of 766 pins changed, 0 cells moved, removed, resized or added | closing-2, frozen checks |
-| Clock arrival against the base lane (FR-02) | within 5 ps | mean +3.03 ps, port registers +4.11 ps | | closing-2, `make check-lane-clock-final` |
-| Clock insertion, skew over all registers | 600 ps, 100 ps | | 548.6 ps, 91.0 ps (flat timing of both levels) | closing-2, flat timing |
-| Core clock, setup WNS / hold WNS (FF) | >= 0 ps | +49.0 ps / +6.8 ps | +37.1 ps / +3.1 ps flat | closing-2 |
-| Utilization, routed lane (project's script) | the plan's 56% | 54.71% | | closing-2, `checks/design_figures.py` |
-| Cells placed | 48,000 lane, 28,000 top (limits) | 28,642 (base 27,253) | 26,320 (the ECO adds none) | closing-2 |
-| Power at 1.0 GHz, workload | | 66.9 mW, 51.6 mW of it memories | not measured (stopped) | closing-2 |
-| Static IR drop | 0.5% lane, 2.5% top | 0.37% | not measured (stopped) | closing-2 |
-| Mutants, coverage | 85% / 70%, sign-off | 86.7%, 90%; 99.4% / 99.1% | coverage 99.1% / 98.3% (mutants not reached) | closing-2 |
-| DRC, LVS, router markers | none | 0, pass, 0 | not reached; LVS pass and 0 markers in topf-abs | closing-2 |
-| Sustained workload | 1000 per 1,000 cycles | | 1000 in every lane, with excision on | closing-2 (final top bench) |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | closing-3 |
+| Outline, pins, pin order against the base (frozen) | no change | 0, 0, 0 changes | outline, 0 of 766 pins, pin order and placement unchanged; 0 cells moved, removed, resized or added | closing-3, sign-off frozen check and `make check-top-final-frozen` |
+| Clock arrival against the base lane (FR-02) | within 5 ps | mean +3.03 ps, port registers +4.11 ps | | closing-3, `make check-lane-clock-final` |
+| Clock insertion, skew over all registers | 600 ps, 100 ps | | 549.2 ps, 91.6 ps (flat timing of both levels) | closing-3, flat timing |
+| Core clock, setup WNS / hold WNS (FF) | >= 0 ps | +49.0 ps / +6.8 ps | +46.4 ps / +4.0 ps; +36.3 ps / +5.3 ps flat | closing-3 |
+| Utilization, routed lane (project's script) | the plan's 56% | 54.71% | | closing-3, `checks/design_figures.py` |
+| Cells placed | 48,000 lane, 28,000 top (limits) | 28,642 (base 27,253) | 26,348 (the ECO adds none) | closing-3 |
+| Power at 1.0 GHz, workload, with excision | memories at least at the specification's figures | 66.9 mW, 51.6 mW of it memories | 544.7 mW, 535.2 mW of it the lanes | closing-3 |
+| Static IR drop | 0.5% lane, 2.5% top | 0.37% | 1.10% | closing-3 |
+| Mutants | 85% general, 70% control | 86.7%, 90% | 90.0%, 85% | closing-3 |
+| Coverage, lines / branches | sign-off | 99.4% / 99.1% | 99.2% / 98.5% | closing-3 |
+| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | closing-3 |
+| Sustained workload | 1000 per 1,000 cycles | | 1000, with interference bursts that the threshold flags | closing-3, top bench |
 
 Documents
 ---------
