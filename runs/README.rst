@@ -417,3 +417,15 @@ over the core less the macros. Overflow, hold and DRC figures come with routing 
      - 27,253, 26,348, 28,642, 26,348
      - 52.00 lane, 54.71 final lane
      - ``signoff/``, README
+   * - rfft_lane_final_release
+     - 6ff0659, closing-3's build folder
+     - final lane
+     - sign-off ``--release`` (PASS, record compared)
+     - +49.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 28,642
+     - 54.71
+     - README
