@@ -429,3 +429,15 @@ over the core less the macros. Overflow, hold and DRC figures come with routing 
      - 28,642
      - 54.71
      - README
+   * - rfft_top_release
+     - 30b3f31, closing-3's build folder
+     - top
+     - sign-off ``--release`` (PASS, record compared, 16 of 16)
+     - +45.5
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 26,348
+     -
+     - README

@@ -28,8 +28,8 @@ verdicts:
     SIGNOFF PASS rfft_top_final: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Both revisions are signed off at both levels. The run wrote the figures to `runs/signoff.csv`, so its record check reads "not compared";
-`signoff run --release`, which compares with that record, has passed at both lanes (see Release) and has not
-run at the tops.
+`signoff run --release`, which compares with that record, has passed at both lanes and the base top (see
+Release); the final top's release run is under way.
 
 The project's checks of the run pass: scan shift (4 of 4 lane chains, 35 of 35 top chains), four-state reset
 (7 of 7, 6 of 6), the lane abstract's check (and its self-test on the layout tool's abstract), the bump plan
@@ -56,8 +56,8 @@ Open:
 - The plan's clock budgets inside the met requirement (`signoff/pending`, row flat_timing): lane insertion from
   its pin 221.5 ps (200), lane skew 52.0 ps (30), lane pin spread 26.2 ps derated (20), lane port pairs 31.4 ps
   (15). The lane's own tree sets the first two; the structures tried are in `runs/clock_structure.rst`.
-- Release 1.0 is not made: `signoff run --release` has not run at the base top or the final top (about 65
-  minutes each), and the tag is not set.
+- Release 1.0 is not made: `signoff run --release` has not finished at the final top (about 65 minutes), and
+  the tag is not set.
 
 Release
 -------
@@ -71,7 +71,7 @@ tagged `v1.0`. Its bars are `signoff run --release` at each level and revision, 
 |---|---|---|---|
 | rfft_lane | base | SIGNOFF PASS rfft_lane: 29 passed | lane-rel (working files of cd8fd06; the lane's layout is the same in closing-3) |
 | rfft_lane | final | SIGNOFF PASS rfft_lane_final: 30 passed; not applicable: antenna, rebuilt, levels, faults | rfft_lane_final_release, on 6ff0659 |
-| rfft_top | base | not run | |
+| rfft_top | base | SIGNOFF PASS rfft_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults | rfft_top_release, on 30b3f31 (record of closing-3 compared, 16 of 16) |
 | rfft_top | final | not run | |
 
 Targets against results
