@@ -165,5 +165,6 @@ Open items
 The open items of each revision stand in ``signoff/pending`` with their figures and causes, and in the README.
 At this revision of the notes (closing-3, commit b94445c): both revisions are signed off at both levels. Open:
 the plan's clock budgets inside the met requirement (lane insertion from its pin 221.5 ps against 200 ps, lane
-skew 52.0 ps against 30 ps, lane pin spread 26.2 ps against 20 ps, lane port pairs 31.4 ps against 15 ps); the
-release runs (``signoff run --release``) of the base top, the final lane and the final top, and release 1.0.
+skew 52.0 ps against 30 ps, lane pin spread 26.2 ps against 20 ps, lane port pairs 31.4 ps against 15 ps).
+``signoff run --release`` passes at both levels of both revisions on closing-3's layouts and record, and these
+notes are part of release 1.0 (tag ``v1.0``; the README's Release section).

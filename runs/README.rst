@@ -441,3 +441,27 @@ over the core less the macros. Overflow, hold and DRC figures come with routing 
      - 26,348
      -
      - README
+   * - rfft_top_final_release
+     - 30b3f31, closing-3's build folder
+     - final top
+     - sign-off ``--release`` (PASS, frozen 4 of 4, record compared, 16 of 16)
+     - +46.4
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 26,348
+     -
+     - README, ``runs/signoff/release.txt``
+   * - rfft_lane_release
+     - 7ac5d3f, closing-3's build folder
+     - lane
+     - sign-off ``--release`` (PASS, record compared, 14 of 14)
+     - +56.5
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 27,253
+     - 52.00
+     - README, ``runs/signoff/release.txt``

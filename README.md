@@ -28,8 +28,8 @@ verdicts:
     SIGNOFF PASS rfft_top_final: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Both revisions are signed off at both levels. The run wrote the figures to `runs/signoff.csv`, so its record check reads "not compared";
-`signoff run --release`, which compares with that record, has passed at both lanes and the base top (see
-Release); the final top's release run is under way.
+`signoff run --release`, which compares with that record, passes at both levels of both revisions (see
+Release).
 
 The project's checks of the run pass: scan shift (4 of 4 lane chains, 35 of 35 top chains), four-state reset
 (7 of 7, 6 of 6), the lane abstract's check (and its self-test on the layout tool's abstract), the bump plan
@@ -56,23 +56,32 @@ Open:
 - The plan's clock budgets inside the met requirement (`signoff/pending`, row flat_timing): lane insertion from
   its pin 221.5 ps (200), lane skew 52.0 ps (30), lane pin spread 26.2 ps derated (20), lane port pairs 31.4 ps
   (15). The lane's own tree sets the first two; the structures tried are in `runs/clock_structure.rst`.
-- Release 1.0 is not made: `signoff run --release` has not finished at the final top (about 65 minutes), and
-  the tag is not set.
 
 Release
 -------
 
-Release 1.0 is not made. It is to hold both revisions at both levels as `make handoff` and `make handoff-final`
-write them (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/handoff/{base,final}/<level>`),
-with the integration notes, the specification, the interface document and the sign-off records, at a commit
-tagged `v1.0`. Its bars are `signoff run --release` at each level and revision, on the record of closing-3:
+Release 1.0 is the commit tagged `v1.0`: the commit that records the four release verdicts below. Its design,
+scripts, patches and locked limits are those of b94445c, on which closing-3 ran; the commits since change only
+documents, run records, the record in `runs/signoff.csv` and the figures in the text of the pending row.
+
+It contains both revisions at both levels, as `make handoff` (base) and `make handoff-final` (final) write them
+from the tagged commit into `build/handoff/{base,final}/{rfft_lane,rfft_top}`: GDS, LEF, Liberty at SS, TT and
+FF, the netlist with scan stitched, SPEF and SDC. With them go the integration notes (`doc/integration.rst`),
+the specification, the interface document, the design review's findings, and the records in `runs/` and
+`signoff/`. The base revision is for the sample tapeout and the final revision for the production stepping.
+
+Its bars are `signoff run --release` at each level and revision, on closing-3's layouts and against closing-3's
+record; all four pass, each with its record check passed (excerpts in `runs/signoff/release.txt`):
 
 | Level | Revision | `--release` verdict | Run |
 |---|---|---|---|
-| rfft_lane | base | SIGNOFF PASS rfft_lane: 29 passed | lane-rel (working files of cd8fd06; the lane's layout is the same in closing-3) |
-| rfft_lane | final | SIGNOFF PASS rfft_lane_final: 30 passed; not applicable: antenna, rebuilt, levels, faults | rfft_lane_final_release, on 6ff0659 |
-| rfft_top | base | SIGNOFF PASS rfft_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults | rfft_top_release, on 30b3f31 (record of closing-3 compared, 16 of 16) |
-| rfft_top | final | not run | |
+| rfft_lane | base | SIGNOFF PASS rfft_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults | rfft_lane_release, on 7ac5d3f (record 14 of 14) |
+| rfft_lane | final | SIGNOFF PASS rfft_lane_final: 30 passed; not applicable: antenna, rebuilt, levels, faults | rfft_lane_final_release, on 6ff0659 (frozen 3 of 3, record 14 of 14) |
+| rfft_top | base | SIGNOFF PASS rfft_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults | rfft_top_release, on 30b3f31 (record 16 of 16) |
+| rfft_top | final | SIGNOFF PASS rfft_top_final: 31 passed; not applicable: antenna, rebuilt, faults | rfft_top_final_release, on 30b3f31 (frozen 4 of 4, record 16 of 16) |
+
+Every revision and level is signed off. Open at the release: the plan's clock budgets inside the met clock
+requirement (`signoff/pending`, row flat_timing; see Status).
 
 Targets against results
 -----------------------
