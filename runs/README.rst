@@ -465,3 +465,15 @@ over the core less the macros. Overflow, hold and DRC figures come with routing 
      - 27,253
      - 52.00
      - README, ``runs/signoff/release.txt``
+   * - rebuild-1
+     - 7ac5d3f, empty build folder
+     - lane, top, final lane, final top
+     - hand-off views (``make handoff handoff-final``)
+     -
+     -
+     -
+     -
+     -
+     - 27,253, 26,348, 28,642, 26,348
+     -
+     - ``rebuild.rst``: the same databases and views as closing-3

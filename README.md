@@ -39,6 +39,10 @@ against the base's (+3.03 ps mean, +4.11 ps at the port registers, within 5 ps) 
 comparison (outline, 0 of 766 pins, 0 cells moved, removed, resized or added). The flat timing target fails on
 the plan's budgets inside the met requirement, so `make signoff` ends with an error; that item is open below.
 
+Closing-3's layouts are what make builds from the committed files alone: `make handoff handoff-final` on a
+clean checkout with an empty build folder (run rebuild-1, on 7ac5d3f) wrote the same final databases and the same
+hand-off views, byte for byte apart from the GDS files' date fields (`runs/rebuild.rst`).
+
 What changed since closing-1 (505c42c): the lane abstract gives each pin the lane's own wire and closes the cut
 layers over the lane (1,422 end-of-line markers at the base top and 1,206 at the final top gone, and the two V4
 markers of closing-2 with them, `runs/lane_abstract.rst`), and the final top's ECO ties the supply pins of the
