@@ -166,5 +166,9 @@ The open items of each revision stand in ``signoff/pending`` with their figures 
 At this revision of the notes (closing-3, commit b94445c): both revisions are signed off at both levels. Open:
 the plan's clock budgets inside the met requirement (lane insertion from its pin 221.5 ps against 200 ps, lane
 skew 52.0 ps against 30 ps, lane pin spread 26.2 ps against 20 ps, lane port pairs 31.4 ps against 15 ps).
+Waived: one router marker in each lane revision, at the south pin ``cfg_wdata[2]`` (x 124.38 um), whose shape
+comes within 71.5 nm of the end of a 0.12 um VSS strap, against the technology LEF's 72 nm; the kit's DRC deck
+has no such rule (``runs/lane_router_marker.rst``). The marker lies inside the lane; the router of either top
+reports no marker at the lanes' pins.
 ``signoff run --release`` passes at both levels of both revisions on closing-3's layouts and record, and these
 notes are part of release 1.0 (tag ``v1.0``; the README's Release section).

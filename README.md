@@ -60,6 +60,29 @@ Open:
 - The plan's clock budgets inside the met requirement (`signoff/pending`, row flat_timing): lane insertion from
   its pin 221.5 ps (200), lane skew 52.0 ps (30), lane pin spread 26.2 ps derated (20), lane port pairs 31.4 ps
   (15). The lane's own tree sets the first two; the structures tried are in `runs/clock_structure.rst`.
+- Waived for release 1.0: one router marker in each lane revision (so eight in each merged top), M5 spacing
+  between the south pin cfg_wdata[2] and the end of a 0.12 um VSS strap, 71.5 nm corner to corner against the
+  technology LEF's 72 nm beside a wide wire. The kit's DRC deck has no spacing rule for wide M5, and the shapes
+  are wider apart than its 24 nm and 40 nm. The cause is the south pins' strap keep-out, which sits half a
+  strap east of the straps; the fix moves pins and needs a new layout of both revisions
+  (`runs/lane_router_marker.rst`).
+
+Known limits of the sign-off evidence, from the reports of closing-3 (`runs/signoff/`) unless named:
+
+- DRC: the command's deck runs on a sample of windows each run (489 of 2,444 at the top, 49 of 242 at the
+  lane) and does not judge markers in the rules that the kit's own blocks break too; its routing check also
+  takes sampled tiles. The router's own check covers each whole layout: 0 markers at both tops, 1 at each lane
+  (the waived marker above).
+- LVS: the kit has no LVS deck; the command traces metal and vias to the cells' pins and extracts no devices,
+  and at the top it traces the lanes to their pins only.
+- Memories: the memory models' timing views are typical only, so memory paths, memory power and IR drop are
+  estimates (marked in `doc/integration.rst`).
+- Equivalence is compared with scan_en = 0 only; at the lane 34 of 23,448 compare points (the window product)
+  rest on 20,000 random cycles, not a proof.
+- IR drop is static with ideal supplies; power activity comes from a run without cell delays (no glitch power);
+  one set of RC rules serves the slow and the fast corner.
+- Mutants that survive the benches are listed in the reports (base lane 6, base top 4, final lane 6, final top 6,
+  some the same mutant at both revisions); the scores pass, and the benches have no targeted test for them yet.
 
 Release
 -------
@@ -85,7 +108,8 @@ record; all four pass, each with its record check passed (excerpts in `runs/sign
 | rfft_top | final | SIGNOFF PASS rfft_top_final: 31 passed; not applicable: antenna, rebuilt, faults | rfft_top_final_release, on 30b3f31 (frozen 4 of 4, record 16 of 16) |
 
 Every revision and level is signed off. Open at the release: the plan's clock budgets inside the met clock
-requirement (`signoff/pending`, row flat_timing; see Status).
+requirement (`signoff/pending`, row flat_timing), and the waived router marker in each lane revision (see
+Status).
 
 Targets against results
 -----------------------
@@ -111,7 +135,8 @@ parasitics. Whole-design figures come from the project's flat timing and figure 
 | Mutants | 85% general, 70% control | 86.7%, 90% | 93.3%, 90% | | closing-3 |
 | Coverage, lines / branches | sign-off | 99.3% / 98.9% | 99.1% / 98.3% | | closing-3 |
 | DRC, LVS | no error | 0 DRC, LVS pass | 0 DRC (2 in closing-2, before the closed cut layers), LVS pass | | closing-3 |
-| Router markers (sign-off routing check) | none | 0 | 0 (1,422 in closing-1, before the abstract's fix) | | closing-3 |
+| Router markers (sign-off routing check, sampled tiles) | none | 0 | 0 (1,422 in closing-1, before the abstract's fix) | | closing-3 |
+| Router markers (the router's check of the whole layout) | none | 1, waived (`runs/lane_router_marker.rst`) | 0 | | closing-3's databases, logs read in rebuild-1 |
 | Scan shift, four-state reset | every chain, every control output | 4 of 4 chains, 7 of 7 outputs | 35 of 35 chains, 6 of 6 outputs | | closing-3, `make check-*` |
 | Protocol models | no error | tile ownership: 3.9 M states | handshake: 4.3 M states | | `make model` (143bf68) |
 | FFT SQNR, full-scale tone | stated in the specification | 62.1 dB | | | `python3 model/rfft_model.py` |
@@ -131,7 +156,8 @@ The final revision:
 | Static IR drop | 0.5% lane, 2.5% top | 0.37% | 1.10% | closing-3 |
 | Mutants | 85% general, 70% control | 86.7%, 90% | 90.0%, 85% | closing-3 |
 | Coverage, lines / branches | sign-off | 99.4% / 99.1% | 99.2% / 98.5% | closing-3 |
-| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | closing-3 |
+| DRC, LVS, router markers (sign-off) | none | 0, pass, 0 | 0, pass, 0 | closing-3 |
+| Router markers (the router's whole layout) | none | 1, waived, as at the base lane | 0 | closing-3's databases, rebuild-1 |
 | Sustained workload | 1000 per 1,000 cycles | | 1000, with interference bursts that the threshold flags | closing-3, top bench |
 
 Documents
