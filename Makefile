@@ -263,6 +263,7 @@ signoff: handoff
 	signoff run signoff/rfft_top_final.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rfft_top_final || status=1; \
 	$(MAKE) check-lane-clock-final check-lane-clock-final-selftest || status=1; \
 	$(MAKE) check-top-final-frozen check-top-final-frozen-selftest || status=1; \
+	$(MAKE) check-router-markers check-router-markers-selftest || status=1; \
 	$(MAKE) -k flat-timing figures-utilization FIGURES=build/figures_final LANE=$(FINAL_LANE) TOP=$(FINAL_TOP) \
 	  UTILIZATION_OPTIONS="--target 56 --tolerance 2" || status=1; \
 	exit $$status
@@ -273,6 +274,32 @@ abstract-pins-selftest: $(LANE)/rfft_lane.lef
 	@if $(PYTHON_EXE) flow/abstract_pins.py --check-only --bloated $(LANE)/abstract/bloated.lef; then \
 	  echo "abstract-pins-selftest: the check passed the layout tool's abstract"; exit 1; fi
 	@echo "abstract-pins-selftest: the layout tool's abstract fails the check"
+
+# Router markers of the four final databases, each against a written waiver.
+ROUTER_REPORTS = rfft_lane=$(LANE)/final_drc.rpt rfft_top=$(TOP)/final_drc.rpt \
+  rfft_lane_final=$(FINAL_LANE)/final_drc.rpt rfft_top_final=$(FINAL_TOP)/final_drc.rpt
+ROUTER_SELFTEST := build/router_markers_selftest
+.PHONY: check-router-markers check-router-markers-selftest
+check-router-markers: $(LANE)/final.odb $(TOP)/final.odb $(FINAL_LANE)/final.odb $(FINAL_TOP)/final.odb
+	python3 checks/router_markers.py --waivers checks/router_waivers.tsv $(ROUTER_REPORTS)
+
+# An unwaived marker, an unread line, a waiver that matches nothing and a missing report must each fail.
+check-router-markers-selftest:
+	@mkdir -p $(ROUTER_SELFTEST)
+	@printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (1.0000, 2.0000) - (1.0480, 2.0240) on Layer M3\n' \
+	  > $(ROUTER_SELFTEST)/marker.rpt
+	@printf 'violation type: Short\n\tsrcs: net:a net:b\n' > $(ROUTER_SELFTEST)/cut.rpt
+	@: > $(ROUTER_SELFTEST)/clean.rpt
+	@if python3 checks/router_markers.py --waivers /dev/null rfft_lane=$(ROUTER_SELFTEST)/marker.rpt > /dev/null; then \
+	  echo "the router marker check passed an unwaived marker" >&2; exit 1; fi
+	@if python3 checks/router_markers.py --waivers /dev/null rfft_lane=$(ROUTER_SELFTEST)/cut.rpt > /dev/null; then \
+	  echo "the router marker check passed a cut-off report" >&2; exit 1; fi
+	@if python3 checks/router_markers.py --waivers checks/router_waivers.tsv rfft_lane=$(ROUTER_SELFTEST)/clean.rpt \
+	  rfft_lane_final=$(ROUTER_SELFTEST)/clean.rpt > /dev/null; then \
+	  echo "the router marker check passed a waiver that matches nothing" >&2; exit 1; fi
+	@if python3 checks/router_markers.py --waivers /dev/null rfft_lane=$(ROUTER_SELFTEST)/missing.rpt > /dev/null; then \
+	  echo "the router marker check passed a missing report" >&2; exit 1; fi
+	@echo "check-router-markers-selftest: an unwaived marker, a cut-off report, an unmatched waiver and a missing report fail"
 
 # CI subset: the lane through placement, held to the floorplan targets
 ci-flow: place-lane check-floorplan equivalence-lane

@@ -48,6 +48,7 @@ lane_line() {
 flow_line() {
   step floorplan-selftest make check-floorplan-selftest
   step figures-selftest make design-figures-selftest
+  step router-markers-selftest make check-router-markers-selftest
   step lane-flow make ci-flow THREADS=4
   step lane-early signoff_step build/ci/lane-early.out run signoff/rfft_lane.toml -j 4 \
     --early build/rfft_lane/place.def --out build/signoff/ci-lane-early
@@ -78,6 +79,7 @@ passed=0
 failed=0
 failures=()
 for name in model vectors twiddles lane-cases lane-function top-function floorplan-selftest figures-selftest \
+            router-markers-selftest \
             lane-flow lane-early lane-gates top-synthesis top-early final-source excise-cases lane-final-function \
             window-input top-final-function; do
   if [ ! -f build/ci/$name.status ]; then

@@ -52,5 +52,10 @@ met to within 0.5 nm, and the kit's DRC deck has no such rule. It is listed amon
 
 Fix, for the next layout of the lanes: the keep-out from ``offset - width/2 - 0.1`` to
 ``offset - width/2 + span + 0.1`` um, which moves the south pins of both revisions by up to a track, so both
-levels of both revisions are laid out and signed off again. The flow does not yet stop on router markers that are
-left; it warns only.
+levels of both revisions are laid out and signed off again.
+
+The flow warned of the marker and went on, which is how the marker stayed unread until rebuild-1. Since
+release 1.0 each final stage keeps the router's report of the route that made its database
+(``final_drc.rpt``), and ``make signoff`` runs ``check-router-markers``: every marker must have a line in
+``checks/router_waivers.tsv``, and every line there a marker. Its self-test (in CI) shows that an unwaived
+marker, a cut-off report, a waiver that matches nothing and a missing report each fail.

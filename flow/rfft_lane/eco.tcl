@@ -19,6 +19,7 @@ set_max_transition 300 [current_design]
 unset_case_analysis [get_ports scan_en]
 set slew_before [sta::max_slew_violation_count]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew misses" $setup_before $hold_before $slew_before]
+set router_report route_drc.rpt
 if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
   remove_fillers
   global_route -start_incremental
@@ -29,7 +30,11 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
   detailed_placement
   global_route -end_incremental
   eco_route
+  set router_report eco_drc.rpt
 }
+
+# the router's markers of the wires kept
+file copy -force $results/$router_report $results/final_drc.rpt
 
 set_case_analysis 0 [get_ports scan_en]
 check_placement

@@ -26,6 +26,7 @@ set offset_before [clock_offset]
 set spread_before [lane_pin_spread]
 puts [format "eco: before, top registers %.1f ps from the lanes' mean, lane pins %.1f ps apart" $offset_before \
   $spread_before]
+set router_report route_drc.rpt
 if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0 || -$offset_before > $clock_balance_half_step ||
     $spread_before > $clock_balance_half_step} {
   remove_fillers
@@ -41,7 +42,11 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0 || -$offset_before
   detailed_placement
   global_route -end_incremental
   eco_route
+  set router_report eco_drc.rpt
 }
+
+# the router's markers of the wires kept
+file copy -force $results/$router_report $results/final_drc.rpt
 
 set_case_analysis 0 [get_ports scan_en]
 check_placement

@@ -57,6 +57,7 @@ foreach inst $base_cells {
 }
 global_route -end_incremental
 eco_route
+file copy -force $results/eco_drc.rpt $results/final_drc.rpt
 
 set_case_analysis 0 [get_ports scan_en]
 check_placement

@@ -187,6 +187,6 @@ OpenROAD, KLayout, Verilator, Python 3 with NumPy, and rumur for `make model`.
 | `make final-source` | The final revision's copy of the tree with the patches of `eco/` applied, in `build/final/src`. |
 | `make final-lane-final`, `make final-top-final` | The final lane from the base lane's floorplan database, and the final top as an ECO on the base top's routed layout. |
 | `make handoff`, `make handoff-final` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels of each revision, in `build/handoff/`. |
-| `make signoff` | Both revisions at both levels from a clean checkout to GDS, the sign-off command at each level, then the project's checks: scan shift and four-state reset simulations, the lane abstract's check against the layout tool's own abstract, flat timing, utilization, SLVT share, channels, taps, memory power, and the final lane's clock arrival against the base's. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` (a closing run); `--release` applies the release bars, and the command takes only one of the two in a run. |
+| `make signoff` | Both revisions at both levels from a clean checkout to GDS, the sign-off command at each level, then the project's checks: scan shift and four-state reset simulations, the lane abstract's check against the layout tool's own abstract, the router's markers in the four final databases against `checks/router_waivers.tsv`, flat timing, utilization, SLVT share, channels, taps, memory power, and the final lane's clock arrival against the base's. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` (a closing run); `--release` applies the release bars, and the command takes only one of the two in a run. |
 | `make model` | The protocol models (about 75 s, not in CI). |
 | `make pictures` | The layout pictures of the routed lane and top. |
