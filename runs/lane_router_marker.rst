@@ -59,3 +59,18 @@ release 1.0 each final stage keeps the router's report of the route that made it
 (``final_drc.rpt``), and ``make signoff`` runs ``check-router-markers``: every marker must have a line in
 ``checks/router_waivers.tsv``, and every line there a marker. Its self-test (in CI) shows that an unwaived
 marker, a cut-off report, a waiver that matches nothing and a missing report each fail.
+
+Run router-check-1, on 1db4543 in rebuild-1's build folder (``make check-router-markers THREADS=13``): the four
+final stages ran again for the new report lines, their ``final.def`` files are byte-identical to rebuild-1's, and
+the check reads:
+
+.. code-block:: text
+
+   router-markers: rfft_lane: 1 markers, 1 waived
+   router-markers: rfft_top: 0 markers, 0 waived
+   router-markers: rfft_lane_final: 1 markers, 1 waived
+   router-markers: rfft_top_final: 0 markers, 0 waived
+   router-markers: PASS
+
+With no waivers, the base lane's report fails the check (``... Metal Spacing on M5 between net:VSS
+net:cfg_wdata[2] at (124.392, 0.468, 124.44, 0.521) is not waived``).

@@ -87,7 +87,7 @@ Known limits of the sign-off evidence, from the reports of closing-3 (`runs/sign
 Release
 -------
 
-Release 1.0 is the commit tagged `v1.0`: the commit that records the four release verdicts below. Its design,
+Release 1.0 is commit b8df759, tagged `v1.0`: the commit that records the four release verdicts below. Its design,
 scripts, patches and locked limits are those of b94445c, on which closing-3 ran; the commits since change only
 documents, run records, the record in `runs/signoff.csv` and the figures in the text of the pending row.
 
