@@ -667,6 +667,32 @@ module rfft_lane_tb;
     end
   endfunction
 
+  // WINDOW reads launched every nine cycles from cycle from, so that they meet both phases of the stream's
+  // table reads; lowest and highest are the cycles from launch to cfg_done
+  task automatic window_read_latencies(input longint from, input int count, output int lowest, output int highest);
+    int slots [$];
+    int word;
+    int latency;
+    for (int index = 0; index < count; index++) begin
+      word = random_below(64);
+      slots.push_back(cfg_post(0, WINDOW_ADDRESS + 10'(word), random_word(), from + 9 * index, CHECK_VALUE,
+                               {8'h00, window_word(table_initial, word)}));
+    end
+    cfg_sync();
+    lowest = 1000;
+    highest = 0;
+    foreach (slots[index]) begin
+      if (cfg_launched_at[slots[index]] != from + 9 * index)
+        fail($sformatf("bench: WINDOW read launched in cycle %0d, planned for %0d", cfg_launched_at[slots[index]],
+                       from + 9 * index));
+      latency = int'(cfg_done_at[slots[index]] - cfg_launched_at[slots[index]]);
+      if (latency < lowest)
+        lowest = latency;
+      if (latency > highest)
+        highest = latency;
+    end
+  endtask
+
   // debug read of one bank word, checked against a given word or against a chirp record's word
   int debug_words_checked = 0;
 
@@ -1027,6 +1053,11 @@ module rfft_lane_tb;
   task automatic test_burst_end();
     int period;
     int record;
+    int idle_lowest;
+    int idle_highest;
+    int stream_highest;
+    int lowest;
+    int highest;
     start(TABLE_BASE);
     add_period(0);
     expect_report(0);
@@ -1042,10 +1073,36 @@ module rfft_lane_tb;
     expect_status(5'b00000);
     cfg_sync();
 
-    // a second burst after a pause
+    // A second burst after a pause. A WINDOW read waits at most one cycle for the stream's table read, and
+    // not at all while the stream is idle or carries the flush frame, which reads no coefficient.
     add_idle(1500);
     add_period(1);
     expect_report(1);
+    window_read_latencies(cycle + 100, 8, idle_lowest, idle_highest);
+    if (idle_lowest != idle_highest)
+      fail($sformatf("WINDOW reads with the stream idle took %0d to %0d cycles, expected one latency", idle_lowest,
+                     idle_highest));
+
+    record = period_chirp[1][0][channel_of(8, 0)];
+    while (record_start[record] < 0)
+      step();
+    window_read_latencies(record_start[record] + 300, 12, lowest, highest);
+    if (lowest != idle_lowest || highest > idle_lowest + 1)
+      fail($sformatf("WINDOW reads during chirps took %0d to %0d cycles, expected %0d or %0d", lowest, highest,
+                     idle_lowest, idle_lowest + 1));
+    if (highest == lowest)
+      fail("bench: no WINDOW read during chirps waited for the stream, so the flush reads below prove nothing");
+    stream_highest = highest;
+
+    record = period_close[1];
+    while (record_end[record] < 0)
+      step();
+    window_read_latencies(record_end[record] + 290, 20, lowest, highest);
+    if (lowest != idle_lowest || highest != idle_lowest)
+      fail($sformatf("WINDOW reads during the flush frame took %0d to %0d cycles, expected %0d as with the stream idle",
+                     lowest, highest, idle_lowest));
+    $display("WINDOW read latency: %0d cycles idle and during the flush frame, up to %0d during chirps", idle_lowest,
+             stream_highest);
     wait_report(period);
     record = period_close[1];
     for (int group = 28; group < bound(32); group++)
@@ -1590,6 +1647,11 @@ module rfft_lane_tb;
     longint      first_cycle;
     int          in_flight;
     int          first_read;
+    logic [127:0] kept_word;
+    logic [127:0] new_word;
+    logic [127:0] read_word;
+    int          debug_write;
+    int          reads [4];
     start(TABLE_BASE);
     pool_offset = 41;
     add_period(0);
@@ -1613,6 +1675,9 @@ module rfft_lane_tb;
       saved_address[index] = location[7:0];
       saved_word[index] = expected_word(period_chirp[1][slot][chan], group, known);
     end
+
+    // word of group 0 in tile 0 where the first chirp after the reset goes
+    kept_word = expected_word(period_chirp[0][0][channel_of(0, 0)], 0, known);
 
     // responses in flight and requests queued in the lane
     credit_mode = CREDIT_RANDOM;
@@ -1640,6 +1705,7 @@ module rfft_lane_tb;
     add_idle(1);
     for (int index = 0; index < bound(3); index++)
       push_command(COMMAND_SAMPLE, 0, 1'(random_word()), random_below(4), 1'(random_word()), random_word());
+    pool_offset = 43;
     add_period(0);
     expect_report(0);
     add_error_request(0, 1, first_cycle);
@@ -1670,6 +1736,31 @@ module rfft_lane_tb;
     expect_counters(DMA, 0, 0, 1);
     cfg_sync();
     expect_error_pulses(1, 1);
+
+    // Late in the read-out of the first chirp after the reset, its group 0 word holds either the word kept
+    // through the reset or the chirp's own, and nothing that the FFT's delays held before the reset.
+    location = bank_location(0, channel_of(0, 0), 0, 0);
+    debug_write = cfg_post(1, DEBUG_ADDR_ADDRESS, {21'h0, location}, first_cycle + 256 + 230);
+    for (int quarter = 0; quarter < 4; quarter++)
+      reads[quarter] = cfg_post(0, DEBUG_DATA_ADDRESS + 10'(quarter), random_word());
+    cfg_sync();
+    if (cfg_launched_at[debug_write] != first_cycle + 256 + 230)
+      fail($sformatf("bench: the debug read planned for cycle %0d started in cycle %0d", first_cycle + 256 + 230,
+                     cfg_launched_at[debug_write]));
+    for (int quarter = 0; quarter < 4; quarter++)
+      read_word[32*quarter +: 32] = cfg_result[reads[quarter]];
+    new_word = expected_word(0, 0, known);
+    if (!known)
+      fail("bench: the first chirp after the reset is not known");
+    if (kept_word === new_word)
+      fail("bench: the first chirps before and after the reset leave the same word");
+    if (read_word !== kept_word && read_word !== new_word)
+      fail($sformatf("bank %0d word 0x%02h reads %032h in the first read-out after reset, expected %032h or %032h",
+                     location[10:8], location[7:0], read_word, kept_word, new_word));
+    else
+      $display("bank word of the first chirp after reset, read in cycle %0d: the %s word", cfg_launched_at[debug_write],
+               (read_word === kept_word) ? "kept" : "new");
+    debug_words_checked++;
 
     // the banks keep their words through the reset
     for (int index = 0; index < bound(12); index++)
