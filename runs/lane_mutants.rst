@@ -3,35 +3,52 @@ Lane bench against the surviving mutants
 
 Closing-3's mutant check passed at the base lane with six survivors, and at the final lane with six, five of
 them the same mutants and one in the excision unit. Each survivor was read against the RTL. Two change what the
-lane shows at its ports under a legal stimulus and now fail a case of the lane bench. Three change no port under
-any legal stimulus. One is a saturating counter that no run of the bench can fill.
+lane shows at its ports under a legal stimulus and now fail a case of the lane bench. Three of the base lane's
+and the final lane's own change no port under any legal stimulus. One is a saturating counter that no run of the
+bench can fill.
 
-The mutant check's lines at the base lane, closing-3 against run mutants-lane (``signoff run
-signoff/rfft_lane.toml --only mutants -j 4``, on the bench of commit f72d900):
+The mutant check at both lane revisions, closing-3 against runs mutants-lane and mutants-lane-final (``signoff
+run signoff/rfft_lane.toml --only mutants -j 4``, and the same with ``rfft_lane_final.toml``, on the bench of
+commit f72d900 and its patched copy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Draw
+     - Closing-3
+     - After
+   * - base
+     - all (bar 85%)
+     - 86.7%, 26 of 30
+     - 90%, 27 of 30
+   * - base
+     - control (bar 70%)
+     - 90%, 18 of 20
+     - 95%, 19 of 20
+   * - final
+     - all (bar 85%)
+     - 86.7%, 26 of 30
+     - 86.7%, 26 of 30
+   * - final
+     - control (bar 70%)
+     - 90%, 18 of 20
+     - 95%, 19 of 20
 
 .. code-block:: text
 
-   closing-3:
-     all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
-     control  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
    mutants-lane:
      all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
      control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
      29,all,caught,test=burst_end,"rtl/rfft_window.sv:38: ... rst_n inverted in 'if (!rst_n) begin', in the logic of u_window.frame_flush"
      105,control,caught,test=reset,rtl/rfft_fft_butterfly.sv:59: u_fft.pipeline[1].u_butterfly.filled stuck at 1
-
-At the final lane, run mutants-lane-final (``signoff run signoff/rfft_lane_final.toml --only mutants -j 4`` on the
-same bench) catches the filled mutant there too (number 106, by ``test=reset``). Its other survivors are the
-equivalent ones below and the counter:
-
-.. code-block:: text
-
-   closing-3:
-     all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
-     control  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
    mutants-lane-final:
      all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
      control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+     106,control,caught,test=reset,.../final/src/rtl/rfft_fft_butterfly.sv:59: u_fft.pipeline[1].u_butterfly.filled stuck at 1
+
+The final lane's draw holds no mutant of ``frame_flush``; its survivors are now the equivalent ones below and the
+counter.
 
 Outcome
 -------
@@ -163,5 +180,11 @@ design,bench`` passes (12 of 12 bench items), and so does ``signoff run signoff/
 lock,design,bench`` (15 of 15), as well as ``make check-window-input-selftest check-excise-presets
 check-excise-presets-selftest``.
 
-Not checked: the new cases on the gate-level netlists (the gatesim check of a whole sign-off), and the top's
-mutant check, which does not run the lane bench.
+On the synthesized lane netlist (synthesis of the base lane at this commit, kit cell models, two-state random
+start in the lane), ``test=reset`` passed from two random starts and ``test=burst_end`` from one, about ten
+minutes each.
+
+Not checked: the sign-off's gatesim check (both netlists, three random starts and all ones), which only a whole
+sign-off runs; the top's mutant check, which does not run the lane bench. The four equivalent survivors rest on
+the reading above and on the runs of the hand-edited copies, not on a proof: the check's own proof did not decide
+them. The flush case checks a latency that the interface document does not state.
