@@ -549,7 +549,8 @@ Resources shared inside a lane
    * - Window table
      - Stream read, configuration access
      - The stream reads one word every two samples. A configuration access uses a cycle in which the stream
-       does not read, and never stalls the stream.
+       does not read, and never stalls the stream. A flush frame reads no coefficient, so an access during it
+       waits no more than with the stream idle.
    * - ``ERROR_STATUS`` and counters
      - Events, RW1C write
      - An event in the same cycle as a clear leaves the bit set.
