@@ -82,7 +82,10 @@ Known limits of the sign-off evidence, from the reports of closing-3 (`runs/sign
 - IR drop is static with ideal supplies; power activity comes from a run without cell delays (no glitch power);
   one set of RC rules serves the slow and the fast corner.
 - Mutants that survive the benches are listed in the reports (base lane 6, base top 4, final lane 6, final top 6,
-  some the same mutant at both revisions); the scores pass, and the benches have no targeted test for them yet.
+  some the same mutant at both revisions). Since release 1.0 the lane bench catches two of the lane's; three
+  more change no lane port (read from the RTL and shown on mutated copies, not proved), and the saturating
+  dropped-tiles counter is out of the bench's reach (`runs/lane_mutants.rst`). The tops' survivors have no
+  targeted test yet.
 
 Release
 -------
@@ -132,7 +135,7 @@ parasitics. Whole-design figures come from the project's flat timing and figure 
 | Static IR drop | <= 3% (0.5% lane, 2.5% top) | 0.38% | 1.09% | | closing-3 |
 | Power at 1.0 GHz, workload | memories at least at the specification's figures | 66.1 mW, 51.6 mW of it memories | 538.1 mW, 528.7 mW of it the lanes | | closing-3 |
 | Sustained workload, samples per 1,000 cycles per lane | 1000 | | 1000 | | closing-3, top bench |
-| Mutants | 85% general, 70% control | 86.7%, 90% | 93.3%, 90% | | closing-3 |
+| Mutants | 85% general, 70% control | 86.7%, 90% (90%, 95% with the bench of e29f8f8, run mutants-lane) | 93.3%, 90% | | closing-3; `runs/lane_mutants.rst` |
 | Coverage, lines / branches | sign-off | 99.3% / 98.9% | 99.1% / 98.3% | | closing-3 |
 | DRC, LVS | no error | 0 DRC, LVS pass | 0 DRC (2 in closing-2, before the closed cut layers), LVS pass | | closing-3 |
 | Router markers (sign-off routing check, sampled tiles) | none | 0 | 0 (1,422 in closing-1, before the abstract's fix) | | closing-3 |
@@ -154,7 +157,7 @@ The final revision:
 | Cells placed | 48,000 lane, 28,000 top (limits) | 28,642 (base 27,253) | 26,348 (the ECO adds none) | closing-3 |
 | Power at 1.0 GHz, workload, with excision | memories at least at the specification's figures | 66.9 mW, 51.6 mW of it memories | 544.7 mW, 535.2 mW of it the lanes | closing-3 |
 | Static IR drop | 0.5% lane, 2.5% top | 0.37% | 1.10% | closing-3 |
-| Mutants | 85% general, 70% control | 86.7%, 90% | 90.0%, 85% | closing-3 |
+| Mutants | 85% general, 70% control | 86.7%, 90% (86.7%, 95% with the bench of e29f8f8, run mutants-lane-final) | 90.0%, 85% | closing-3; `runs/lane_mutants.rst` |
 | Coverage, lines / branches | sign-off | 99.4% / 99.1% | 99.2% / 98.5% | closing-3 |
 | DRC, LVS, router markers (sign-off) | none | 0, pass, 0 | 0, pass, 0 | closing-3 |
 | Router markers (the router's whole layout) | none | 1, waived, as at the base lane | 0 | closing-3's databases, rebuild-1 |
