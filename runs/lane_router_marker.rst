@@ -74,3 +74,52 @@ the check reads:
 
 With no waivers, the base lane's report fails the check (``... Metal Spacing on M5 between net:VSS
 net:cfg_wdata[2] at (124.392, 0.468, 124.44, 0.521) is not waived``).
+
+Trials of the fix
+-----------------
+
+Two flow-level trials on branch ``keepout-fix`` (from 2910f42), each from the lane's floorplan through both
+revisions' final databases, then the project's checks, at 8 threads in a copy of rebuild-1's build folder; no
+sign-off ran on them.
+
+- keepout-1 (fe4c9ca): the keep-out measured from the strap pair's west edge, as above. The pin groups are
+  spread over the places left, so 25 of the 208 pins moved, by up to 0.528 um.
+- keepout-2 (14f8bf0): the keep-out as released, and each south pin that lies within 0.1 um west of a strap pair
+  moved one track west afterwards: ``cfg_addr[5]``, ``cfg_rdata[8]`` and ``cfg_wdata[2]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closing-3
+     - keepout-1
+     - keepout-2
+   * - Router markers, lane / top / final lane / final top
+     - 1 / 0 / 1 / 0
+     - 0 / 0 / 0 / 0
+     - 0 / 0 / 0 / 0
+   * - Lane utilization, base / final (%)
+     - 52.00 / 54.71
+     - 52.01 / 54.98
+     - 51.59 / 54.68
+   * - Flat setup WNS, base (ps)
+     - +37.9
+     - +46.7
+     - +39.4
+   * - Flat skew over all registers, base / final (ps, 100)
+     - 82.1 / 91.6
+     - 98.4 / 90.6
+     - 90.5 / 98.6
+   * - Final lane's clock arrival against the base's, mean / port registers (ps, 5)
+     - +3.03 / +4.11
+     - +5.83 / +8.12
+     - +2.24 / +9.02
+   * - Final top frozen check
+     - pass
+     - pass
+     - pass
+
+Both trials remove the marker, and both upset the lane's clock tree, which the placement of a few pins already
+moves: the final lane no longer meets FR-02's 5 ps at its port registers, and the skew over all registers comes
+within 2 ps of the requirement at one revision. The fix therefore waits for the clock work of the next layout
+of the lanes and is not on ``main``; release 1.0 keeps the waiver.
