@@ -477,3 +477,27 @@ over the core less the macros. Overflow, hold and DRC figures come with routing 
      - 27,253, 26,348, 28,642, 26,348
      -
      - ``rebuild.rst``: the same databases and views as closing-3
+   * - keepout-1
+     - fe4c9ca (branch keepout-fix)
+     - lane, top, final lane, final top
+     - final, project checks
+     - +46.6, +68.2, +48.7, +58.6; +46.7 flat
+     - 0
+     -
+     - 0
+     - 0, 0, 0, 0 (router)
+     - 27,369, 26,391, 28,742, 26,394
+     - 52.01 lane, 54.98 final lane
+     - ``lane_router_marker.rst``; FR-02 arrival missed
+   * - keepout-2
+     - 14f8bf0 (branch keepout-fix)
+     - lane, top, final lane, final top
+     - final, project checks
+     - +47.3, +46.8, +40.4, +21.5; +39.4 flat
+     - 0
+     -
+     - 0
+     - 0, 0, 0, 0 (router)
+     - 26,940, 26,867, 28,631, 26,867
+     - 51.59 lane, 54.68 final lane
+     - ``lane_router_marker.rst``; FR-02 port arrival missed

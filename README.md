@@ -114,6 +114,12 @@ Every revision and level is signed off. Open at the release: the plan's clock bu
 requirement (`signoff/pending`, row flat_timing), and the waived router marker in each lane revision (see
 Status).
 
+Since release 1.0, `main` adds checks and tests and no change to the design or its layouts: `make signoff` holds
+the router's markers of the four final databases to `checks/router_waivers.tsv`, and the lane bench has two
+cases against surviving mutants (`runs/lane_mutants.rst`). The fix of the lane's router marker was tried at the
+flow level in two ways; both clear the marker and both miss FR-02's port-register arrival, so it waits for the
+lanes' next clock work (`runs/lane_router_marker.rst`).
+
 Targets against results
 -----------------------
 
