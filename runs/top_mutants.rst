@@ -18,6 +18,40 @@ The mutant check at both top revisions in closing-3 (``signoff run signoff/rfft_
      all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
      control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent, 1 set aside)
 
+The final top's mutant check on the new bench (``signoff run signoff/rfft_top_final.toml --only mutants -j 4``,
+run mutants-top-final, 1,203 s) catches both in ``test=core_reset``. The base top's check was not repeated,
+because its bench and draw are unchanged.
+
+.. code-block:: text
+
+   mutants-top-final:
+     all      93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+     control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Draw
+     - Closing-3
+     - After
+   * - base
+     - all (bar 85%)
+     - 93.3%, 28 of 30
+     - unchanged
+   * - base
+     - control (bar 70%)
+     - 90%, 18 of 20
+     - unchanged
+   * - final
+     - all (bar 85%)
+     - 90%, 27 of 30
+     - 93.3%, 28 of 30
+   * - final
+     - control (bar 70%)
+     - 85%, 17 of 20
+     - 90%, 18 of 20
+
 Outcome
 -------
 
