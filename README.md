@@ -84,8 +84,9 @@ Known limits of the sign-off evidence, from the reports of closing-3 (`runs/sign
 - Mutants that survive the benches are listed in the reports (base lane 6, base top 4, final lane 6, final top 6,
   some the same mutant at both revisions). Since release 1.0 the lane bench catches two of the lane's; three
   more change no lane port (read from the RTL and shown on mutated copies, not proved), and the saturating
-  dropped-tiles counter is out of the bench's reach (`runs/lane_mutants.rst`). The tops' survivors have no
-  targeted test yet.
+  dropped-tiles counter is out of the bench's reach (`runs/lane_mutants.rst`). The final top bench catches its
+  two excision survivors, and the tops' four others change no top port (read from the RTL, not proved or run
+  on mutated copies; `runs/top_mutants.rst`).
 
 Release
 -------
@@ -115,8 +116,8 @@ requirement (`signoff/pending`, row flat_timing), and the waived router marker i
 Status).
 
 Since release 1.0, `main` adds checks and tests and no change to the design or its layouts: `make signoff` holds
-the router's markers of the four final databases to `checks/router_waivers.tsv`, and the lane bench has two
-cases against surviving mutants (`runs/lane_mutants.rst`). The fix of the lane's router marker was tried at the
+the router's markers of the four final databases to `checks/router_waivers.tsv`, the lane bench has two cases
+and the final top bench one against surviving mutants (`runs/lane_mutants.rst`, `runs/top_mutants.rst`). The fix of the lane's router marker was tried at the
 flow level in two ways; both clear the marker and both miss FR-02's port-register arrival, so it waits for the
 lanes' next clock work (`runs/lane_router_marker.rst`).
 
@@ -163,7 +164,7 @@ The final revision:
 | Cells placed | 48,000 lane, 28,000 top (limits) | 28,642 (base 27,253) | 26,348 (the ECO adds none) | closing-3 |
 | Power at 1.0 GHz, workload, with excision | memories at least at the specification's figures | 66.9 mW, 51.6 mW of it memories | 544.7 mW, 535.2 mW of it the lanes | closing-3 |
 | Static IR drop | 0.5% lane, 2.5% top | 0.37% | 1.10% | closing-3 |
-| Mutants | 85% general, 70% control | 86.7%, 90% (86.7%, 95% with the bench of e29f8f8, run mutants-lane-final) | 90.0%, 85% | closing-3; `runs/lane_mutants.rst` |
+| Mutants | 85% general, 70% control | 86.7%, 90% (86.7%, 95% with the bench of e29f8f8, run mutants-lane-final) | 90.0%, 85% (93.3%, 90% with the bench of a2e9f11, run mutants-top-final) | closing-3; `runs/lane_mutants.rst`, `runs/top_mutants.rst` |
 | Coverage, lines / branches | sign-off | 99.4% / 99.1% | 99.2% / 98.5% | closing-3 |
 | DRC, LVS, router markers (sign-off) | none | 0, pass, 0 | 0, pass, 0 | closing-3 |
 | Router markers (the router's whole layout) | none | 1, waived, as at the base lane | 0 | closing-3's databases, rebuild-1 |
