@@ -48,7 +48,7 @@ TOP_LAYOUT = $(TOP_COPY)/$(FIGURES_TOP_STAGE).def
 
 # flat timing, one session for each mode and corner
 
-$(FLAT)/%/lane_ports.tsv: $(SNAPSHOT)/inputs.stamp checks/flat_timing.tcl flow/common.tcl constraints/rfft_top.sdc
+$(FLAT)/%/lane_ports.tsv: $(SNAPSHOT)/inputs.stamp checks/flat_timing.tcl checks/clock_trace.tcl flow/common.tcl constraints/rfft_top.sdc
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_OUTPUT=$(@D) $(FLAT_INPUTS) \
@@ -56,6 +56,19 @@ $(FLAT)/%/lane_ports.tsv: $(SNAPSHOT)/inputs.stamp checks/flat_timing.tcl flow/c
 
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/lane_ports.tsv)
 	python3 checks/flat_timing.py $(FLAT_OPTIONS) $(addprefix $(FLAT)/,$(FLAT_RUNS)) | tee $(FLAT)/figures.txt
+
+# The lane's own clock tree, timed as its own sign-off times it, beside the flat run's lanes
+LANE_TREE := $(FIGURES)/lane_tree
+.PHONY: clock-paths
+$(LANE_TREE)/%/clock_tree.tsv: $(SNAPSHOT)/inputs.stamp checks/lane_clock_tree.tcl checks/clock_trace.tcl flow/common.tcl \
+  constraints/rfft_lane.sdc
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_OUTPUT=$(@D) $(FLAT_INPUTS) \
+	  $(call timer,checks/lane_clock_tree.tcl,$(@D)/timer.log) || { tail -20 $(@D)/timer.log; exit 1; }
+
+clock-paths: $(FLAT)/func_SS/lane_ports.tsv $(LANE_TREE)/func_SS/clock_tree.tsv
+	python3 checks/lane_clock_paths.py --flat $(FLAT)/func_SS --lane $(LANE_TREE)/func_SS | tee $(FIGURES)/clock_paths.txt
 
 # A SPEF piece turns the wire from u_lane5's clock pin to its first buffer into 900 ohm and 300 fF, which clocks
 # that lane's registers about 300 ps late. The skew over all registers, the lane pins' spread and that lane's
