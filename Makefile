@@ -70,7 +70,7 @@ gds-lane: $(LANE)/final.gds
 
 $(LANE)/clock.stamp: $(LANE)/place.odb FORCE
 	$(call stamp,$(LAYOUT_VERSION),$(filter-out FORCE,$^) $(LAYOUT_COMMON) constraints/rfft_lane.sdc \
-	  flow/rfft_lane/setup.tcl flow/rfft_lane/clock.tcl)
+	  flow/rfft_lane/setup.tcl flow/rfft_lane/clock.tcl flow/rfft_lane/clock_trunk.tcl $(LANE_CLOCK_ROUTING))
 
 $(LANE)/clock.odb: $(LANE)/clock.stamp
 	$(call layout,$(LANE),flow/rfft_lane/clock.tcl,clock)
@@ -84,7 +84,7 @@ $(LANE)/route.odb: $(LANE)/route.stamp
 
 $(LANE)/final.stamp: $(LANE)/route.odb FORCE
 	$(call stamp,$(LAYOUT_VERSION),$(filter-out FORCE,$^) $(LAYOUT_COMMON) constraints/rfft_lane.sdc \
-	  flow/rfft_lane/setup.tcl flow/rfft_lane/eco.tcl)
+	  flow/rfft_lane/setup.tcl flow/rfft_lane/eco.tcl flow/rfft_lane/clock_trunk.tcl)
 
 $(LANE)/final.odb: $(LANE)/final.stamp
 	$(call layout,$(LANE),flow/rfft_lane/eco.tcl,final)

@@ -180,6 +180,9 @@ proc scan_stitch_chains {flops chains {band 5.0} {in scan_in} {out scan_out} {bu
 }
 
 # The scan input that a net reaches, directly or through the buffers and inverters that repair put on it.
+# Cells that repair puts on a scan path: buffers, inverters, clock inverters and hold buffers
+set scan_path_cells {^(BUF|INV|CKINV)|^HB[0-9]xp}
+
 proc scan_next_flop {net} {
   set found {}
   set nets [list $net]
@@ -190,7 +193,7 @@ proc scan_next_flop {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|INV)x|^HB[0-9]xp} [[$inst getMaster] getName]]} {
+      } elseif {[regexp $::scan_path_cells [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
@@ -265,21 +268,17 @@ proc scan_order_by_leaf {chains {in scan_in} {out scan_out}} {
     }
     # back from scan_out through its buffers and inverters to the pin that the last flop drives
     set last_net [[[lindex $path end] findITerm QN] getNet]
-    set toward [$block findBTerm "$out\[$chain\]"]
-    set net [$toward getNet]
-    set out_driver ""
-    while {$out_driver eq ""} {
+    set port [$block findBTerm "$out\[$chain\]"]
+    set net [$port getNet]
+    set cells {}
+    while {1} {
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![regexp {^(BUF|INV)x|^HB[0-9]xp} [[[$driver getInst] getMaster] getName]]} {
+      if {$driver eq "NULL" || ![regexp $::scan_path_cells [[[$driver getInst] getMaster] getName]]} {
         error "chain $chain: $out\[$chain\] is not driven through buffers or inverters from its last flop"
       }
-      set input [[$driver getInst] findITerm A]
-      if {[[$input getNet] getName] eq [$last_net getName]} {
-        set out_driver $input
-        set out_load $toward
-      }
-      set toward $input
-      set net [$input getNet]
+      set cells [linsert $cells 0 [$driver getInst]]
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {[$net getName] eq [$last_net getName]} break
     }
     set previous [[[lindex $path 0] findITerm SI] getNet]
     foreach inst $ordered {
@@ -289,23 +288,36 @@ proc scan_order_by_leaf {chains {in scan_in} {out scan_out}} {
       set previous [term_net $inst QN]
     }
 
-    # Repair can leave the chain's end on a cell that also drives a functional load, such as the inverter in
-    # front of an output port. That cell keeps its input, and the chain's new end gets a copy of it.
-    set cell [$out_driver getInst]
-    set cell_net [[$cell findITerm Y] getNet]
-    if {[llength [$cell_net getITerms]] + [llength [$cell_net getBTerms]] > 2} {
-      set copy [odb::dbInst_create $block [$cell getMaster] "scan_out_driver_$chain"]
-      set copy_net [odb::dbNet_create $block "scan_out_driver_${chain}_net"]
-      [$copy findITerm A] connect $previous
-      [$copy findITerm Y] connect $copy_net
-      $out_load disconnect
-      $out_load connect $copy_net
-      $copy setLocation {*}[$cell getLocation]
-      $copy setPlacementStatus PLACED
-      puts "scan: chain $chain ends on a copy of [$cell getName], which also drives [$cell_net getName]"
+    # Repair can leave a cell between the last flop and scan_out that also drives a functional load, such as an
+    # inverter in front of an output port or of a reset's fanout. The path's cells then keep their inputs and
+    # loads, and the chain's new end gets a copy of the whole path to the port.
+    set shared {}
+    foreach cell $cells {
+      set cell_net [[$cell findITerm Y] getNet]
+      if {[llength [$cell_net getITerms]] + [llength [$cell_net getBTerms]] > 2} {
+        lappend shared [$cell getName]
+      }
+    }
+    if {[llength $shared]} {
+      set feed $previous
+      set index 0
+      foreach cell $cells {
+        set copy [odb::dbInst_create $block [$cell getMaster] "scan_out_driver_${chain}_$index"]
+        set copy_net [odb::dbNet_create $block "scan_out_driver_${chain}_${index}_net"]
+        [$copy findITerm A] connect $feed
+        [$copy findITerm Y] connect $copy_net
+        $copy setLocation {*}[$cell getLocation]
+        $copy setPlacementStatus PLACED
+        set feed $copy_net
+        incr index
+      }
+      $port disconnect
+      $port connect $feed
+      puts "scan: chain $chain ends on a copy of its [llength $cells] cells to $out\[$chain\], since [join $shared " "] also drive functional loads"
     } else {
-      $out_driver disconnect
-      $out_driver connect $previous
+      set first [[lindex $cells 0] findITerm A]
+      $first disconnect
+      $first connect $previous
     }
     incr steps [expr {[dict size $leaves] - 1}]
     puts $handle "chain $chain $in\[$chain\] $out\[$chain\] [llength $ordered]"

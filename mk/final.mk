@@ -46,9 +46,6 @@ $(FINAL_LANE)/synth.v: $(FINAL_LANE)/synth.stamp
 $(LANE)/floorplan_physical.def: $(LANE)/floorplan.odb flow/def_physical.py
 	python3 flow/def_physical.py $(LANE)/floorplan.def $@ $(LANE)/floorplan_cells.tsv
 
-$(LANE)/clock_estimate_arrival.txt: $(LANE)/clock.odb flow/rfft_lane/clock_arrival.tcl flow/common.tcl
-	$(call layout,$(LANE),flow/rfft_lane/clock_arrival.tcl,clock_arrival)
-
 export BASE_RESULTS_DIR := $(LANE)
 
 floorplan-lane-final: $(FINAL_LANE)/floorplan.odb
@@ -73,12 +70,12 @@ $(FINAL_LANE)/place.stamp: $(FINAL_LANE)/floorplan.odb FORCE
 $(FINAL_LANE)/place.odb: $(FINAL_LANE)/place.stamp
 	$(call layout,$(FINAL_LANE),flow/rfft_lane/place.tcl,place)
 
-$(FINAL_LANE)/clock.stamp: $(FINAL_LANE)/place.odb $(LANE)/clock_estimate_arrival.txt FORCE
-	$(call stamp,$(LAYOUT_VERSION),$(FINAL_LANE)/place.odb $(LANE)/clock_estimate_arrival.txt $(LAYOUT_COMMON) \
-	  constraints/rfft_lane.sdc flow/rfft_lane/setup.tcl flow/rfft_lane/clock.tcl flow/rfft_lane/clock_final.tcl)
+$(FINAL_LANE)/clock.stamp: $(FINAL_LANE)/place.odb FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(FINAL_LANE)/place.odb $(LAYOUT_COMMON) constraints/rfft_lane.sdc \
+	  flow/rfft_lane/setup.tcl flow/rfft_lane/clock.tcl flow/rfft_lane/clock_trunk.tcl $(LANE_CLOCK_ROUTING))
 
 $(FINAL_LANE)/clock.odb: $(FINAL_LANE)/clock.stamp
-	$(call layout,$(FINAL_LANE),flow/rfft_lane/clock_final.tcl,clock)
+	$(call layout,$(FINAL_LANE),flow/rfft_lane/clock.tcl,clock)
 
 $(FINAL_LANE)/route.stamp: $(FINAL_LANE)/clock.odb FORCE
 	$(call stamp,$(LAYOUT_VERSION),$(FINAL_LANE)/clock.odb $(LAYOUT_COMMON) constraints/rfft_lane.sdc \
@@ -87,12 +84,13 @@ $(FINAL_LANE)/route.stamp: $(FINAL_LANE)/clock.odb FORCE
 $(FINAL_LANE)/route.odb: $(FINAL_LANE)/route.stamp
 	$(call layout,$(FINAL_LANE),flow/rfft_lane/route.tcl,route)
 
-$(FINAL_LANE)/final.stamp: $(FINAL_LANE)/route.odb FORCE
-	$(call stamp,$(LAYOUT_VERSION),$(FINAL_LANE)/route.odb $(LAYOUT_COMMON) constraints/rfft_lane.sdc \
-	  flow/rfft_lane/setup.tcl flow/rfft_lane/eco.tcl)
+# The final stage brings the port registers to the base lane's routed arrival, as its views give it.
+$(FINAL_LANE)/final.stamp: $(FINAL_LANE)/route.odb $(LANE)/rfft_lane.lef FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(FINAL_LANE)/route.odb $(LANE)/clock_arrival.txt $(LAYOUT_COMMON) \
+	  constraints/rfft_lane.sdc flow/rfft_lane/setup.tcl flow/rfft_lane/eco.tcl flow/rfft_lane/clock_trunk.tcl)
 
 $(FINAL_LANE)/final.odb: $(FINAL_LANE)/final.stamp
-	$(call layout,$(FINAL_LANE),flow/rfft_lane/eco.tcl,final)
+	CLOCK_ARRIVAL_TARGET=$(LANE)/clock_arrival.txt $(call layout,$(FINAL_LANE),flow/rfft_lane/eco.tcl,final)
 
 $(FINAL_LANE)/final.gds: $(FINAL_LANE)/final.odb
 	$(call merge_gds,rfft_lane,$(FINAL_LANE),$(MEMORY_LEFS),)

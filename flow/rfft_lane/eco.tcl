@@ -1,4 +1,5 @@
 source flow/rfft_lane/setup.tcl
+source flow/rfft_lane/clock_trunk.tcl
 
 read_db $results/route.odb
 load_constraints $sdc
@@ -10,7 +11,10 @@ extract_parasitics -ext_model_file $rules
 write_spef $results/eco_before.spef
 read_spef $results/eco_before.spef
 
-# a repair round on the extracted wires, only where the routed lane misses
+# the taps balanced on the extracted wires
+set clock_resized [balance_clock_taps $clock_branch_sizes $clock_tap_tolerance $clock_delay_stage $clock_stage_delay 8]
+
+# a repair round on the extracted wires, only where the routed lane misses or the taps changed
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 # Slew is held to 300 ps here against the 320 ps limit, and scan_en is let go for it: held constant in both
@@ -20,7 +24,7 @@ unset_case_analysis [get_ports scan_en]
 set slew_before [sta::max_slew_violation_count]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew misses" $setup_before $hold_before $slew_before]
 set router_report route_drc.rpt
-if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
+if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0 || [llength $clock_resized]} {
   remove_fillers
   global_route -start_incremental
   upsize_slow_drivers
@@ -31,6 +35,34 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
   global_route -end_incremental
   eco_route
   set router_report eco_drc.rpt
+}
+
+# The final lane's port registers are brought to the base lane's arrival, as the base's views give it, on the
+# wires just routed. The route after a change moves the arrival by a few ps, so a second pass aims past the
+# target by what the first one missed.
+if {[info exists ::env(CLOCK_ARRIVAL_TARGET)]} {
+  set stream [open $::env(CLOCK_ARRIVAL_TARGET)]
+  set target [dict get [read $stream] port_mean_ps]
+  close $stream
+  set_case_analysis 0 [get_ports scan_en]
+  set aim $target
+  for {set pass 0} {$pass < 2} {incr pass} {
+    if {![match_clock_arrival $aim $clock_root_sizes $clock_delay_stage $clock_match_tolerance {}]} break
+    remove_fillers
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    eco_route
+    set router_report eco_drc.rpt
+    set ::env(LANE_VIEWS) 1
+    load_constraints $sdc
+    set routed [dict get [lane_clock_arrival] port_mean_ps]
+    unset ::env(LANE_VIEWS)
+    load_constraints $sdc
+    puts [format "clock: routed, port registers at %.1f ps against the base's %.1f ps" $routed $target]
+    if {abs($routed - $target) <= $clock_match_tolerance} break
+    set aim [expr {$aim + $target - $routed}]
+  }
 }
 
 # the router's markers of the wires kept

@@ -74,6 +74,30 @@ set clock_skew_aim 20
 set clock_cluster_size 32
 set clock_cluster_diameter 40
 
+# Clock trunk: tap points over the west datapath in columns and rows and along the band under the banks,
+# branches from one hub on M5 and M6 under a rule of double width and spacing.
+set clock_trunk_buffer BUFx24_ASAP7_75t_SL
+set clock_branch_buffer BUFx24_ASAP7_75t_SL
+set clock_relays 0
+set clock_relay_buffer BUFx16f_ASAP7_75t_SL
+set clock_tap_buffer BUFx16f_ASAP7_75t_SL
+set clock_west_taps {2 3}
+set clock_band_taps 4
+set clock_band_macro fakeram_256x128
+set clock_trunk_layers M5:M6
+set clock_gate_master ICGx4_ASAP7_75t_SL
+# the routed taps' balance: sizes of the branch buffers, and the tolerance
+set clock_branch_sizes {BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_tap_tolerance 2.0
+# a tap more than about a stage early gets a delay stage ahead of its tap buffer
+set clock_delay_stage BUFx12f_ASAP7_75t_SL
+set clock_stage_delay 15.0
+# The final lane's root takes the one of these sizes that brings its port registers closest to the base's.
+set clock_root_sizes {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+  BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_match_tolerance 2.0
+
 # repair margins, ps: hold keeps room for the extracted wires of the route
 set setup_margin 10
 set hold_margin 5
