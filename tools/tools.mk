@@ -34,3 +34,6 @@ SIMULATE := tools/simulate.sh
 
 # The lane's abstract keeps the shapes near its edge, by an option of the layout tool's own.
 export LANE_ABSTRACT := tools/lane_abstract.tcl
+
+# The lane's clock trunk keeps to M5 and M6 and its branches to one length, by a command of the layout tool's own.
+export LANE_CLOCK_ROUTING := tools/lane_clock_routing.tcl
