@@ -412,6 +412,198 @@ proc remove_supply_shapes {x1 y1 x2 y2 wire_layers via_layers} {
   return $removed
 }
 
+# Supply straps on the given layers whose end comes nearer a signal pin of the same layer than the technology
+# LEF's spacing table allows, cut back to the first via along them that clears every such pin; the vias and pads
+# under the piece cut off go with it. pdngen keeps a strap's end off a pin by the layer's plain spacing, not by
+# the spacing that a wide strap needs. A rail that loses a stack must keep one of another strap, or the flow stops.
+proc cut_strap_ends {layer_names} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set cut 0
+  foreach layer_name $layer_names {
+    set layer [$tech findLayer $layer_name]
+    set level [$layer getRoutingLevel]
+
+    # signal pins of the layer
+    set pins {}
+    foreach term [$block getBTerms] {
+      if {[$term getSigType] in {POWER GROUND}} continue
+      foreach bpin [$term getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] eq $layer_name} {
+            lappend pins [list [$term getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+    if {![llength $pins]} continue
+
+    # stacks from the lowest strap layer up to this one, and their pads between
+    set via_layers {}
+    set pad_layers {}
+    foreach other [$tech getLayers] {
+      if {[$other getType] ne "ROUTING"} continue
+      set other_level [$other getRoutingLevel]
+      if {$other_level >= 2 && $other_level <= $level} {
+        lappend via_layers [$other getName]
+      }
+      if {$other_level > 2 && $other_level < $level} {
+        lappend pad_layers [$other getName]
+      }
+    }
+
+    foreach name {VDD VSS} {
+      set net [$block findNet $name]
+      set straps {}
+      set vias {}
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+              set via [$box getBlockVia]
+            }
+            if {$layer_name in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+              lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+          } elseif {[[$box getTechLayer] getName] eq $layer_name && [$box getWireShapeType] eq "STRIPE"} {
+            lappend straps [list $swire $box]
+          }
+        }
+      }
+
+      foreach entry $straps {
+        lassign $entry swire strap
+        set rect [list [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax]]
+        set width [expr {min([$strap dx], [$strap dy])}]
+        # indices of the rectangle along the strap and across it
+        if {[$strap dy] >= [$strap dx]} {
+          lassign {1 3 0 2} low high side_low side_high
+        } else {
+          lassign {0 2 1 3} low high side_low side_high
+        }
+        set on_strap {}
+        foreach via $vias {
+          if {[lindex $via $side_low] >= [lindex $rect $side_low] && [lindex $via $side_high] <= [lindex $rect $side_high]
+              && [lindex $via $low] >= [lindex $rect $low] && [lindex $via $high] <= [lindex $rect $high]} {
+            lappend on_strap $via
+          }
+        }
+
+        foreach {end inward} [list $low -increasing $high -decreasing] {
+          set outward [expr {$end == $low ? 1 : -1}]
+          set old_end [lindex $rect $end]
+
+          # pins that lie out past this end
+          set beyond {}
+          foreach pin $pins {
+            set pin_box [lrange $pin 1 4]
+            if {$outward * ([lindex $pin_box $end] - $old_end) < 0} {
+              lappend beyond $pin
+            }
+          }
+          if {![llength $beyond]} continue
+
+          # the strap's end, then each via's outer edge, going in
+          set stops [list $old_end]
+          foreach via $on_strap {
+            lappend stops [lindex $via $end]
+          }
+          set new_end ""
+          set near_pins {}
+          foreach stop [lsort -integer -unique $inward $stops] {
+            set piece [lreplace $rect $end $end $stop]
+            set short {}
+            foreach pin $beyond {
+              lassign [lrange $pin 1 4] px1 py1 px2 py2
+              lassign $piece sx1 sy1 sx2 sy2
+              set dx [expr {max($sx1 - $px2, $px1 - $sx2)}]
+              set dy [expr {max($sy1 - $py2, $py1 - $sy2)}]
+              if {$dx > 0 && $dy > 0} {
+                set distance [expr {hypot($dx, $dy)}]
+                set run 0
+              } else {
+                set distance [expr {max($dx, $dy)}]
+                set run [expr {-min($dx, $dy)}]
+              }
+              set pin_width [expr {min($px2 - $px1, $py2 - $py1)}]
+              if {$distance < [$layer findV55Spacing [expr {max($width, $pin_width)}] $run]} {
+                lappend short [lindex $pin 0]
+              }
+            }
+            if {![llength $short]} {
+              set new_end $stop
+              break
+            }
+            if {$stop == $old_end} {
+              set near_pins $short
+            }
+          }
+          if {$new_end eq ""} {
+            error "no via along the $name strap at [lmap value $rect {microns $value}] clears pins $near_pins"
+          }
+          if {$new_end == $old_end} continue
+
+          # the piece out past the new end, with the stacks and pads under it
+          set far [expr {$end == $low ? $high : $low}]
+          set gone [lreplace $rect $far $far $new_end]
+          set removed [remove_supply_shapes {*}[lmap value $gone {microns $value}] $pad_layers $via_layers]
+          set rect [lreplace $rect $end $end $new_end]
+          set shape [$strap getWireShapeType]
+          odb::dbSBox_destroy $strap
+          set strap [odb::dbSBox_create $swire $layer {*}$rect $shape]
+          incr cut
+
+          # every rail under the piece still reaches a strap
+          set rails {}
+          set stacks {}
+          foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+              if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                  set via [$box getBlockVia]
+                }
+                if {[[$via getBottomLayer] getRoutingLevel] == 2} {
+                  lappend stacks [list [$box xCenter] [$box yCenter]]
+                }
+              } elseif {[[$box getTechLayer] getRoutingLevel] == 2 && [$box getWireShapeType] eq "FOLLOWPIN"} {
+                lassign $gone gx1 gy1 gx2 gy2
+                if {[$box xMin] < $gx2 && [$box xMax] > $gx1 && [$box yMin] < $gy2 && [$box yMax] > $gy1} {
+                  lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+              }
+            }
+          }
+          set fewest ""
+          foreach rail $rails {
+            lassign $rail rx1 ry1 rx2 ry2
+            set feeds 0
+            foreach stack $stacks {
+              lassign $stack x y
+              if {$x >= $rx1 && $x <= $rx2 && $y >= $ry1 && $y <= $ry2} {
+                incr feeds
+              }
+            }
+            if {$feeds == 0} {
+              error "$name rail at y [microns [expr {($ry1 + $ry2) / 2}]] um has no stack left"
+            }
+            if {$fewest eq "" || $feeds < $fewest} {
+              set fewest $feeds
+            }
+          }
+          puts [format "strap end: %s %s %.3f-%.3f um cut from %.3f to %.3f um for %s, %d shapes removed" \
+            $name $layer_name [microns [lindex $rect $side_low]] [microns [lindex $rect $side_high]] \
+            [microns $old_end] [microns $new_end] [join $near_pins " "] $removed]
+          puts [format "strap end: %d rails under the piece, each with %s stacks or more" [llength $rails] \
+            [expr {$fewest eq "" ? "no" : $fewest}]]
+        }
+      }
+    }
+  }
+  return $cut
+}
+
 # Hold repair, with the hold buffers that other repairs leave alone.
 proc repair_hold {margin} {
   unset_dont_use $::hold_cells

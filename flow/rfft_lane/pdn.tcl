@@ -28,3 +28,7 @@ define_pdn_grid -name banks -voltage_domains CORE -macro -orient {R0 MY MX R180}
 add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
+
+# The M5 straps run to the south edge among the pins. pdngen left one strap's end 53 nm past a pin's end and
+# 48 nm beside it, 0.5 nm short of the 72 nm that the LEF asks next to a wide wire, so such ends are cut back.
+puts "strap ends cut: [cut_strap_ends {M5 M6}]"
