@@ -413,9 +413,10 @@ proc remove_supply_shapes {x1 y1 x2 y2 wire_layers via_layers} {
 }
 
 # Supply straps on the given layers whose end comes nearer a signal pin of the same layer than the technology
-# LEF's spacing table allows, cut back to the first via along them that clears every such pin; the vias and pads
-# under the piece cut off go with it. pdngen keeps a strap's end off a pin by the layer's plain spacing, not by
-# the spacing that a wide strap needs. A rail that loses a stack must keep one of another strap, or the flow stops.
+# LEF's spacing table allows, cut back to the end of the first via's metal along them that clears every such pin;
+# the vias and pads under the piece cut off go with it. pdngen keeps a strap's end off a pin by the layer's plain
+# spacing, not by the spacing that a wide strap needs. A rail that loses a stack must keep one of another strap,
+# or the flow stops.
 proc cut_strap_ends {layer_names} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -463,8 +464,12 @@ proc cut_strap_ends {layer_names} {
             if {$via eq "NULL"} {
               set via [$box getBlockVia]
             }
-            if {$layer_name in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
-              lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lassign [$box getViaXY] x y
+            foreach part [$via getBoxes] {
+              if {[$part getTechLayer] ne "NULL" && [[$part getTechLayer] getName] eq $layer_name} {
+                lappend vias [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] [expr {$x + [$part xMax]}] \
+                  [expr {$y + [$part yMax]}]]
+              }
             }
           } elseif {[[$box getTechLayer] getName] eq $layer_name && [$box getWireShapeType] eq "STRIPE"} {
             lappend straps [list $swire $box]
@@ -504,7 +509,7 @@ proc cut_strap_ends {layer_names} {
           }
           if {![llength $beyond]} continue
 
-          # the strap's end, then each via's outer edge, going in
+          # the strap's end, then the outer end of each via's metal on the layer, going in
           set stops [list $old_end]
           foreach via $on_strap {
             lappend stops [lindex $via $end]
