@@ -123,3 +123,131 @@ Both trials remove the marker, and both upset the lane's clock tree, which the p
 moves: the final lane no longer meets FR-02's 5 ps at its port registers, and the skew over all registers comes
 within 2 ps of the requirement at one revision. The fix therefore waits for the clock work of the next layout
 of the lanes and is not on ``main``; release 1.0 keeps the waiver.
+
+Supply-side fix
+---------------
+
+On branch ``strap-ends`` the pins stay where release 1.0 has them, and the supply grid gives way instead. After
+pdngen, ``cut_strap_ends`` (``flow/common.tcl``, called from ``flow/rfft_lane/pdn.tcl`` for M5 and M6) measures
+every supply strap of a layer against every signal pin of that layer that lies out past one of its ends, edge to
+edge. The spacing asked is the technology LEF's spacing table for the wider of the two shapes and their parallel
+run, so 72 nm between an M5 pin and a 0.12 um strap. An end that comes nearer is cut back to the first via along
+the strap whose metal on that layer clears every such pin. Vias and pads that lie wholly under the piece cut off
+are removed with it, and each rail under that piece must keep a stack of another strap, or the floorplan stage
+stops. The final lane reads the base lane's grid with its floorplan DEF, so it gets the same cut.
+
+The strap's end at y 0.521 um is not a stack onto a rail. pdngen left out this strap's stacks at the rails of
+y 0 and 0.54 um beside the pin, and ended the strap on a reduced M5-M6 via (``VIA56_2_2_66_58``) whose M6 reaches
+8 nm further south than its M5. The first version of the cut (47bf63e) went on to the next rail stack, at
+1.057 um, and dropped that via; the second (bcdc6ff) stops at the end of the via's M5, 0.529 um, which clears
+``cfg_wdata[2]`` by 77.6 nm (48 nm in x, 61 nm in y) and keeps every via of the grid. The floorplan log of strap-3:
+
+.. code-block:: text
+
+   strap end: VSS M5 124.440-124.560 um cut from 0.521 to 0.529 um for cfg_wdata[2], 0 shapes removed
+   strap end: 0 rails under the piece, each with no stacks or more
+   strap ends cut: 1
+
+The cut was seen to stop the flow on a bad input, in a scratch session on strap-1's floorplan database: with the
+strap's M5-M6 via deleted it cut to 1.057 um and found 80 stacks on the VSS rail at 0.54 um; with that rail's
+80 stacks deleted as well it stopped with ``VSS rail at y 0.54 um has no stack left``.
+
+A scratch script measured every pin shape against every supply shape of its layer, vias included, in the final
+databases of strap-1 and strap-2 and the floorplan of strap-3. The north edge has no pins. None of the 81 M4 pin
+shapes of the east edge lies within 200 nm of a supply shape. On the west edge the nearest of the 37 M4 pins are
+``ing_valid`` and ``ing_data[27]``, 24 nm from the 24 nm wide M4 pads of stacks, which is their rule exactly. On
+the south edge, with the cut, the nearest of the 90 M5 pins is ``cfg_addr[5]``, 72 nm beside the side of a VSS
+strap, again the rule exactly. No pin other than ``cfg_wdata[2]`` comes within the spacing of a supply shape's end.
+
+Runs
+~~~~
+
+Each run built the lane from an empty build folder (``make final-lane final-lane-final THREADS=4``), unless said
+otherwise. Release 1.0 is b8df759; this clone holds no ``v1.0`` tag, so that commit was checked out in a worktree
+of its own, where ``make final-lane THREADS=4`` wrote a base lane ``final.def`` equal to rebuild-1's byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What ran
+   * - strap-1
+     - f421fa6 (``main``)
+     - both lanes, ``make check-lane-clock-final``, ``signoff run --only ir`` (on a first build of the same
+       commit, whose base lane ``final.def`` is the same byte for byte)
+   * - strap-2
+     - 47bf63e
+     - both lanes, ``make check-lane-clock-final``, ``signoff run --only ir``
+   * - strap-3
+     - bcdc6ff
+     - the base lane up to its clock stage, which stopped (below)
+   * - strap-4, strap-5
+     - bcdc6ff, 47bf63e
+     - drop of the cut alone: strap-1's final database with the cut applied in a scratch session, written as
+       ``build/rfft_lane/final.def``, then ``signoff run --only ir``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - strap-1
+     - strap-2
+   * - Router markers without waivers, base / final lane (``checks/router_markers.py``)
+     - 1 / 1, FAIL
+     - 0 / 0, PASS
+   * - Outline and pins against release 1.0's base lane (``checks/frozen_compare.py``), base / final lane
+     - equal / equal
+     - equal / equal
+   * - Setup WNS, base / final lane (ps)
+     - +51.7 / +41.5
+     - +34.8 / +55.0
+   * - Hold WNS, base / final lane (ps)
+     - +6.47 / +7.04
+     - +5.87 / +6.40
+   * - Utilization, base / final lane (%)
+     - 52.00 / 54.71
+     - 51.75 / 54.62
+   * - Final lane's clock arrival against the base's, mean / port registers (ps, 5)
+     - +3.03 / +4.11
+     - -2.30 / -13.94
+   * - Static drop, VDD / VSS (%, 0.5)
+     - 0.381 / 0.366
+     - not measured: the workload fails
+
+The route and final logs of strap-2 end with 0 violations at both lanes; those of strap-1 end with the one M5
+marker. Strap-4 and strap-5 give the drop of strap-1 exactly (VDD 0.381%, 2.4 mV; VSS 0.366%, 2.3 mV). Over the 56
+VSS cell pins below y 1.2 um and within 2 um of the strap, the worst drop is 0.441 mV at strap-1 and strap-4 and
+0.540 mV at strap-5, so the cut to the via's own metal costs the grid nothing that the analysis sees, and the cut
+to the next rail stack a little near the pin.
+
+Open
+~~~~
+
+The fix is not ready for ``main``. Any change to the grid moves the whole layout, because the placer's routing
+estimate counts the supply shapes: at strap-3 the cut of 8 nm changed the placer's second estimate (top 1% at 1.192
+of the target instead of 1.204), and from there every placement. On the moved layouts two faults of the clock
+stage's scan reorder (``scan_order_by_leaf`` and ``scan_next_flop`` in ``flow/scan.tcl``) come out, which this
+branch may not change:
+
+- At strap-2, chain 2 ended through two inverters of the reset synchroniser's fanout (``rebuffer1191``, then
+  ``rebuffer1747`` with six loads). The reorder copied only the first, and moved the second, with its functional
+  loads, onto the copy. In the final netlist ``rebuffer1747`` is driven by ``scan_out_driver_2`` from a flop of
+  the FFT's rounding stage instead of from ``reset_n``. The sign-off workload then fails on the final netlist
+  (``timed out waiting for cfg_done of the access launched in cycle 13``), so strap-2 has no drop figure. The
+  project's equivalence check reads the placed netlist, before the reorder, and cannot see this; the sign-off's
+  equivalence check was not run on strap-2, and the statement rests on the netlist's connections.
+- At strap-3, repair had put a ``CKINVDCx16`` on the scan path into ``response_ready``. The chain tracer follows
+  buffers, inverters and hold buffers by name only, so chain 3 ended after 197 of its flops and the clock stage
+  stopped with ``chain 3: scan_out[3] is not driven through buffers or inverters from its last flop``. Strap-3
+  has no clock, route or final database at either lane.
+
+Strap-2 also misses FR-02's 5 ps at the port registers by 8.9 ps, as the keep-out trials did. Once the reorder is
+mended, bcdc6ff is to be laid out again at both revisions, with the router check without waivers, the pin
+comparison, FR-02, the drop and both tops. Nothing of the tops, the flat timing, the kit's DRC deck or the rest of
+the sign-off ran on this branch, and the waiver in ``checks/router_waivers.tsv`` stays until then.
+
+The cut handles pins out past a strap's end only. A pin alongside a strap is left to the pin keep-out, and the
+spacing asked comes from the spacing table alone, not from the LEF's end-of-line or corner rules. The rail check
+counts stacks on the rail piece under the cut; it does not trace the grid's connectivity, which
+``check_power_grid`` in the place stage does.
