@@ -242,31 +242,7 @@ handoff-final: $(FINAL_VIEWS)
 	$(call handoff_level,rfft_top,$(FINAL_TOP),$(FINAL_SOURCE)/constraints/rfft_top.sdc,$(HANDOFF)/final/rfft_top)
 	ls -l $(HANDOFF)/final/*
 
-# Sign-off of both revisions at every level from a clean checkout: the layouts to GDS, the command at each
-# level, then the project's own checks. Every step runs, and the target fails if any did. The base comes first,
-# since the final revision's layouts start from its databases.
-# SIGNOFF_FLAGS passes options to every run of the command: --record in a closing run writes the figures to
-# runs/signoff.csv, and --release applies the release bars. The command refuses the two in one run, since a
-# release compares its figures with the record.
-SIGNOFF_OUT := build/signoff
-SIGNOFF_FLAGS ?=
-signoff: handoff
-	status=0; \
-	signoff run signoff/rfft_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rfft_lane || status=1; \
-	signoff run signoff/rfft_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rfft_top || status=1; \
-	python3 checks/bump_sources.py --def $(TOP)/final.def --out signoff/rfft_top.bumps.toml --check || status=1; \
-	$(MAKE) check-gates-lane check-scan-top check-reset-top LANE_CHECK_STAGE=final TOP_CHECK_STAGE=final || status=1; \
-	$(MAKE) abstract-pins-selftest || status=1; \
-	$(MAKE) -k figures || status=1; \
-	$(MAKE) handoff-final || status=1; \
-	signoff run signoff/rfft_lane_final.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rfft_lane_final || status=1; \
-	signoff run signoff/rfft_top_final.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rfft_top_final || status=1; \
-	$(MAKE) check-lane-clock-final check-lane-clock-final-selftest || status=1; \
-	$(MAKE) check-top-final-frozen check-top-final-frozen-selftest || status=1; \
-	$(MAKE) check-router-markers check-router-markers-selftest || status=1; \
-	$(MAKE) -k flat-timing figures-utilization FIGURES=build/figures_final LANE=$(FINAL_LANE) TOP=$(FINAL_TOP) \
-	  UTILIZATION_OPTIONS="--target 56 --tolerance 2" || status=1; \
-	exit $$status
+include mk/signoff.mk
 
 # The abstract's own check must fail on the layout tool's abstract, whose obstructions cover the pins.
 .PHONY: abstract-pins-selftest
