@@ -132,7 +132,7 @@ signoff: $(addprefix signoff-,$(SIGNOFF_STEPS)) handoff handoff-final
 	  printf '%-18s %-4s exit %-4s %6s s' $$step $$verdict "$$status" $$((end - start)); \
 	  [ $$start -gt $$queued ] && printf ' after %s s for the run lock' $$((start - queued)); \
 	  echo; \
-	  [ $$verdict = PASS ] || tail -15 $(SIGNOFF_STATUS)/$$step.log | sed 's/^/    /'; \
+	  [ $$verdict = PASS ] || tail -15 $(SIGNOFF_STATUS)/$$step.log 2> /dev/null | sed 's/^/    /'; \
 	done; \
 	if [ $${#failed[@]} -gt 0 ]; then echo "signoff failed: $${failed[*]} (logs in $(SIGNOFF_STATUS))"; exit 1; fi
 	@echo "signoff: every step passed"
