@@ -270,8 +270,10 @@ check-router-markers-selftest:
 	  echo "the router marker check passed an unwaived marker" >&2; exit 1; fi
 	@if python3 checks/router_markers.py --waivers /dev/null rfft_lane=$(ROUTER_SELFTEST)/cut.rpt > /dev/null; then \
 	  echo "the router marker check passed a cut-off report" >&2; exit 1; fi
-	@if python3 checks/router_markers.py --waivers checks/router_waivers.tsv rfft_lane=$(ROUTER_SELFTEST)/clean.rpt \
-	  rfft_lane_final=$(ROUTER_SELFTEST)/clean.rpt > /dev/null; then \
+	@printf 'rfft_lane\tM5\tMetal Spacing\tnet:a net:VSS\t1.0000 2.0000 1.0480 2.0240\tselftest\n' \
+	  > $(ROUTER_SELFTEST)/waivers.tsv
+	@if python3 checks/router_markers.py --waivers $(ROUTER_SELFTEST)/waivers.tsv rfft_lane=$(ROUTER_SELFTEST)/clean.rpt \
+	  > /dev/null; then \
 	  echo "the router marker check passed a waiver that matches nothing" >&2; exit 1; fi
 	@if python3 checks/router_markers.py --waivers /dev/null rfft_lane=$(ROUTER_SELFTEST)/missing.rpt > /dev/null; then \
 	  echo "the router marker check passed a missing report" >&2; exit 1; fi

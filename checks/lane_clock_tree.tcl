@@ -30,4 +30,6 @@ write_clock_tree $output/clock_tree.tsv $output/clock_slews.tsv
 # the timer's own skew, over pairs of registers with a path between them
 report_clock_skew -setup -digits 1 > $output/clock_skew_setup.rpt
 report_clock_skew -hold -digits 1 > $output/clock_skew_hold.rpt
+# power by group at the default activity; the clock group is the tree with the registers' clock pins
+report_power > $output/power.rpt
 puts "lane clock tree: $mode $corner written to $output"
