@@ -718,19 +718,34 @@ proc route_detailed {file} {
     -top_routing_layer $::max_route_layer -verbose 1
 }
 
-# An ECO's cells routed: the detailed route again, the fillers back, the wires extracted.
+# Parasitics from a file for every corner of the session. Read once without a corner, they served the slow
+# corner only, and the fast corner's hold read 8 ps better than the flat timing's, a corner at a time.
+proc read_parasitics {file} {
+  if {[llength $::corners] > 1} {
+    foreach corner $::corners {
+      read_spef -corner $corner $file
+    }
+  } else {
+    read_spef $file
+  }
+}
+
+# An ECO's cells routed: the detailed route again, the fillers back, the wires extracted for every corner.
 proc eco_route {} {
-  route_detailed $::env(RESULTS_DIR)/eco_drc.rpt
+  set results $::env(RESULTS_DIR)
+  route_detailed $results/eco_drc.rpt
   filler_placement $::fill_masters
   global_connect
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $results/eco_after.spef
+  read_parasitics $results/eco_after.spef
 }
 
 # A routed stage's extracted parasitics, paths at both ends, clock and figures, on the parasitics just extracted.
 proc report_routed_stage {stage} {
   set results $::env(RESULTS_DIR)
   write_spef $results/$stage.spef
-  read_spef $results/$stage.spef
+  read_parasitics $results/$stage.spef
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $results/${stage}_paths.rpt
   report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $results/${stage}_hold_paths.rpt
   report_clock_stage $results/${stage}_clock.rpt

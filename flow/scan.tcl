@@ -289,35 +289,42 @@ proc scan_order_by_leaf {chains {in scan_in} {out scan_out}} {
     }
 
     # Repair can leave a cell between the last flop and scan_out that also drives a functional load, such as an
-    # inverter in front of an output port or of a reset's fanout. The path's cells then keep their inputs and
-    # loads, and the chain's new end gets a copy of the whole path to the port.
-    set shared {}
-    foreach cell $cells {
-      set cell_net [[$cell findITerm Y] getNet]
-      if {[llength [$cell_net getITerms]] + [llength [$cell_net getBTerms]] > 2} {
-        lappend shared [$cell getName]
+    # inverter in front of an output port or of a reset's fanout. The path then carries the chain's new end to
+    # scan_out, and a copy of it from the old last flop, as far as the last such load, takes over the functional
+    # loads net by net, so that the port keeps its own net.
+    set loads {}
+    set last_needed -1
+    foreach cell $cells next [concat [lrange $cells 1 end] [list ""]] {
+      set functional {}
+      foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal] || ($next ne "" && [$iterm getInst] eq $next)} continue
+        lappend functional $iterm
+      }
+      lappend loads $functional
+      if {[llength $functional]} {
+        set last_needed [expr {[llength $loads] - 1}]
       }
     }
-    if {[llength $shared]} {
-      set feed $previous
-      set index 0
-      foreach cell $cells {
-        set copy [odb::dbInst_create $block [$cell getMaster] "scan_out_driver_${chain}_$index"]
-        set copy_net [odb::dbNet_create $block "scan_out_driver_${chain}_${index}_net"]
-        [$copy findITerm A] connect $feed
-        [$copy findITerm Y] connect $copy_net
-        $copy setLocation {*}[$cell getLocation]
-        $copy setPlacementStatus PLACED
-        set feed $copy_net
-        incr index
+    set feed $last_net
+    for {set index 0} {$index <= $last_needed} {incr index} {
+      set cell [lindex $cells $index]
+      set copy [odb::dbInst_create $block [$cell getMaster] "scan_out_driver_${chain}_$index"]
+      set copy_net [odb::dbNet_create $block "scan_out_driver_${chain}_${index}_net"]
+      [$copy findITerm A] connect $feed
+      [$copy findITerm Y] connect $copy_net
+      $copy setLocation {*}[$cell getLocation]
+      $copy setPlacementStatus PLACED
+      foreach iterm [lindex $loads $index] {
+        $iterm disconnect
+        $iterm connect $copy_net
       }
-      $port disconnect
-      $port connect $feed
-      puts "scan: chain $chain ends on a copy of its [llength $cells] cells to $out\[$chain\], since [join $shared " "] also drive functional loads"
-    } else {
-      set first [[lindex $cells 0] findITerm A]
-      $first disconnect
-      $first connect $previous
+      set feed $copy_net
+    }
+    set first [[lindex $cells 0] findITerm A]
+    $first disconnect
+    $first connect $previous
+    if {$last_needed >= 0} {
+      puts "scan: chain $chain, the functional loads on its way to $out\[$chain\] move to a copy of [expr {$last_needed + 1}] of its [llength $cells] cells from the old last flop"
     }
     incr steps [expr {[dict size $leaves] - 1}]
     puts $handle "chain $chain $in\[$chain\] $out\[$chain\] [llength $ordered]"

@@ -84,13 +84,14 @@ $(FINAL_LANE)/route.stamp: $(FINAL_LANE)/clock.odb FORCE
 $(FINAL_LANE)/route.odb: $(FINAL_LANE)/route.stamp
 	$(call layout,$(FINAL_LANE),flow/rfft_lane/route.tcl,route)
 
-# The final stage brings the port registers to the base lane's routed arrival, as its views give it.
-$(FINAL_LANE)/final.stamp: $(FINAL_LANE)/route.odb $(LANE)/rfft_lane.lef FORCE
-	$(call stamp,$(LAYOUT_VERSION),$(FINAL_LANE)/route.odb $(LANE)/clock_arrival.txt $(LAYOUT_COMMON) \
+# The final stage brings the port registers and the mean to the base lane's, both measured at the same point
+# of the ECO stage (eco_arrival.txt), so that the frozen top's balance holds.
+$(FINAL_LANE)/final.stamp: $(FINAL_LANE)/route.odb $(LANE)/final.odb FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(FINAL_LANE)/route.odb $(LANE)/eco_arrival.txt $(LAYOUT_COMMON) \
 	  constraints/rfft_lane.sdc flow/rfft_lane/setup.tcl flow/rfft_lane/eco.tcl flow/rfft_lane/clock_trunk.tcl)
 
 $(FINAL_LANE)/final.odb: $(FINAL_LANE)/final.stamp
-	CLOCK_ARRIVAL_TARGET=$(LANE)/clock_arrival.txt $(call layout,$(FINAL_LANE),flow/rfft_lane/eco.tcl,final)
+	CLOCK_ARRIVAL_TARGET=$(LANE)/eco_arrival.txt $(call layout,$(FINAL_LANE),flow/rfft_lane/eco.tcl,final)
 
 $(FINAL_LANE)/final.gds: $(FINAL_LANE)/final.odb
 	$(call merge_gds,rfft_lane,$(FINAL_LANE),$(MEMORY_LEFS),)

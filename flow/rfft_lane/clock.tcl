@@ -6,30 +6,36 @@ read_db $results/place.odb
 load_constraints $sdc
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 
-# trunk from the pin to the tap points, memories hung on it afterwards
+# The lane's tree: the builder's from the pin (clock_structure builder), or the trunk to the tap points with
+# the builder below the gates and taps (trunk). Memories are hung on either afterwards.
 set memory_clocks [detach_macro_clocks]
-set trunk [build_clock_trunk clk]
-detailed_placement
-create_ndr -name clock_trunk -width "$clock_trunk_layers *2" -spacing "$clock_trunk_layers *2"
-foreach net [concat [dict get $trunk trunk_nets] [dict get $trunk branch_nets] [dict get $trunk relay_nets]] {
-  assign_ndr -ndr clock_trunk -net $net
-}
-if {[info exists ::env(LANE_CLOCK_ROUTING)]} {
-  source $::env(LANE_CLOCK_ROUTING)
-}
+if {$clock_structure eq "trunk"} {
+  set trunk [build_clock_trunk clk]
+  detailed_placement
+  create_ndr -name clock_trunk -width "$clock_trunk_layers *2" -spacing "$clock_trunk_layers *2"
+  foreach net [concat [dict get $trunk trunk_nets] [dict get $trunk branch_nets] [dict get $trunk relay_nets]] {
+    assign_ndr -ndr clock_trunk -net $net
+  }
+  if {[info exists ::env(LANE_CLOCK_ROUTING)]} {
+    source $::env(LANE_CLOCK_ROUTING)
+  }
+  foreach gate [instances_of ICG*] {
+    replace_cell [$gate getName] $clock_gate_master
+  }
 
-foreach gate [instances_of ICG*] {
-  replace_cell [$gate getName] $clock_gate_master
+  # The tree builder works below the clock gates first, then below the taps, where it counts the time behind
+  # each gate.
+  clock_tree_synthesis -clk_nets [gated_clock_nets] -buf_list $clock_buffers \
+    -max_skew $clock_skew_aim -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter
+  clock_tree_synthesis -clk_nets [dict get $trunk tap_nets] -buf_list $clock_buffers \
+    -max_skew $clock_skew_aim -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter
+} else {
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_aim \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  [[ord::get_db_block] findInst clkbuf_0_clk] rename clk_root
 }
-
-# The tree builder works below the clock gates first, then below the taps, where it counts the time behind
-# each gate.
-clock_tree_synthesis -clk_nets [gated_clock_nets] -buf_list $clock_buffers \
-  -max_skew $clock_skew_aim -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter
-clock_tree_synthesis -clk_nets [dict get $trunk tap_nets] -buf_list $clock_buffers \
-  -max_skew $clock_skew_aim -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter
 attach_macro_clocks $memory_clocks $clock_macro_buffer $clock_macro_levels
 detailed_placement
 

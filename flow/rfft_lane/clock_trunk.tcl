@@ -264,6 +264,9 @@ proc balance_clock_taps {sizes tolerance stage_master stage_delay rounds} {
       lappend taps $inst
     }
   }
+  if {![llength $taps]} {
+    return {}
+  }
   set members [dict create]
   foreach tap $taps {
     dict set members [$tap getName] [get_pins [clock_tap_registers $tap]]
@@ -317,33 +320,43 @@ proc balance_clock_taps {sizes tolerance stage_master stage_delay rounds} {
   return $resized
 }
 
-# The port registers are brought to the target by the size of the root buffer: every size is timed, since a
-# smaller root is not always the later one, and the closest is kept. If even the latest is early by more than
-# the tolerance, a delay stage goes in between the pin and the root and the sizes are timed again. The
-# refresh script updates the wires after a change. The arrival counts as the top sees the lane, without a
-# driver on the pin. Returns 1 if the root or its feed changed.
-proc match_clock_arrival {target sizes stage_master tolerance refresh} {
+# The lane's clock arrival as the top sees it, without a driver on the pins: the figures of lane_clock_arrival.
+proc lane_view_arrival {} {
+  set ::env(LANE_VIEWS) 1
+  load_constraints $::sdc
+  set_drive 0 [all_inputs]
+  set figures [lane_clock_arrival]
+  unset ::env(LANE_VIEWS)
+  load_constraints $::sdc
+  return $figures
+}
+
+# The mean and the port registers are brought to the target's by the size of the root buffer: every size is
+# timed, since a smaller root is not always the later one, and the one whose larger offset of the two is least
+# is kept. If even the latest is early on both by more than the tolerance, a delay stage goes in between the
+# pin and the root and the sizes are timed again. Returns 1 if the root or its feed changed.
+proc match_clock_arrival {target sizes stage_master tolerance} {
   set block [ord::get_db_block]
   set root [$block findInst clk_root]
   set start [[$root getMaster] getName]
-  set ::env(LANE_VIEWS) 1
-  load_constraints $::sdc
   set stages 0
   while {1} {
     set best ""
     foreach size $sizes {
       replace_cell [$root getName] $size
-      eval $refresh
-      set arrival [dict get [lane_clock_arrival] port_mean_ps]
-      puts [format "clock: port registers at %.1f ps with %s and %d stages, the target %.1f ps" $arrival $size \
-              $stages $target]
-      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-        set best [list $size $arrival]
+      set figures [lane_view_arrival]
+      set mean [expr {[dict get $figures mean_ps] - [dict get $target mean_ps]}]
+      set port [expr {[dict get $figures port_mean_ps] - [dict get $target port_mean_ps]}]
+      set worst [expr {max(abs($mean), abs($port))}]
+      puts [format "clock: %s and %d stages, mean %+.1f ps and port registers %+.1f ps from the target" $size \
+              $stages $mean $port]
+      if {$best eq "" || $worst < [lindex $best 1]} {
+        set best [list $size $worst $mean $port]
       }
     }
-    lassign $best size arrival
+    lassign $best size worst mean port
     replace_cell [$root getName] $size
-    if {$arrival >= $target - $tolerance || $stages >= 2} break
+    if {$worst <= $tolerance || max($mean, $port) > -$tolerance || $stages >= 2} break
     set net [[$root findITerm A] getNet]
     set stage [odb::dbInst_create $block [[ord::get_db] findMaster $stage_master] clk_match_[incr stages]]
     set feed [odb::dbNet_create $block clk_match_${stages}_clk]
@@ -355,9 +368,7 @@ proc match_clock_arrival {target sizes stage_master tolerance refresh} {
     $stage setLocation {*}[$root getLocation]
     $stage setPlacementStatus PLACED
   }
-  puts [format "clock: root %s with %d stages, port registers at %.1f ps against %.1f ps" $size $stages $arrival $target]
-  unset ::env(LANE_VIEWS)
-  load_constraints $::sdc
-  eval $refresh
+  puts [format "clock: root %s with %d stages, mean %+.1f ps and port registers %+.1f ps from the target" $size \
+          $stages $mean $port]
   expr {$stages > 0 || $size ne $start}
 }

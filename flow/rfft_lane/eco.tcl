@@ -9,7 +9,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $results/eco_before.spef
-read_spef $results/eco_before.spef
+read_parasitics $results/eco_before.spef
 
 # the taps balanced on the extracted wires
 set clock_resized [balance_clock_taps $clock_branch_sizes $clock_tap_tolerance $clock_delay_stage $clock_stage_delay 8]
@@ -37,31 +37,27 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0 || [llength $clock
   set router_report eco_drc.rpt
 }
 
-# The final lane's port registers are brought to the base lane's arrival, as the base's views give it, on the
-# wires just routed. The route after a change moves the arrival by a few ps, so a second pass aims past the
-# target by what the first one missed.
+# The arrival at this point of the stage, which the final lane is brought to, both measured alike. The final
+# lane's root is then sized so that its mean and port registers both come close to the base's, and the route
+# follows.
+set arrival [lane_view_arrival]
+set stream [open $results/eco_arrival.txt w]
+dict for {key value} $arrival {
+  puts $stream "$key $value"
+}
+close $stream
 if {[info exists ::env(CLOCK_ARRIVAL_TARGET)]} {
   set stream [open $::env(CLOCK_ARRIVAL_TARGET)]
-  set target [dict get [read $stream] port_mean_ps]
+  set target [read $stream]
   close $stream
   set_case_analysis 0 [get_ports scan_en]
-  set aim $target
-  for {set pass 0} {$pass < 2} {incr pass} {
-    if {![match_clock_arrival $aim $clock_root_sizes $clock_delay_stage $clock_match_tolerance {}]} break
+  if {[match_clock_arrival $target $clock_root_sizes $clock_delay_stage $clock_match_tolerance]} {
     remove_fillers
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental
     eco_route
     set router_report eco_drc.rpt
-    set ::env(LANE_VIEWS) 1
-    load_constraints $sdc
-    set routed [dict get [lane_clock_arrival] port_mean_ps]
-    unset ::env(LANE_VIEWS)
-    load_constraints $sdc
-    puts [format "clock: routed, port registers at %.1f ps against the base's %.1f ps" $routed $target]
-    if {abs($routed - $target) <= $clock_match_tolerance} break
-    set aim [expr {$aim + $target - $routed}]
   }
 }
 

@@ -74,6 +74,11 @@ set clock_skew_aim 20
 set clock_cluster_size 32
 set clock_cluster_diameter 40
 
+# The lane's tree is the builder's from the pin. The trunk to tap points (trunk), the structure of the lane's
+# clock record, left the lane 25 to 35 ps later and its skew 5 to 7 ps lower, and with it the top's tree put
+# the latest register at 604.8 ps in one run, over the 600 ps limit.
+set clock_structure builder
+
 # Clock trunk: tap points over the west datapath in columns and rows and along the band under the banks,
 # branches from one hub on M5 and M6 under a rule of double width and spacing.
 set clock_trunk_buffer BUFx24_ASAP7_75t_SL

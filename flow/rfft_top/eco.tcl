@@ -8,7 +8,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $results/eco_before.spef
-read_spef $results/eco_before.spef
+read_parasitics $results/eco_before.spef
 
 # a repair round on the extracted wires, only where the routed top misses
 set setup_before [worst_slack -max]
@@ -37,6 +37,23 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0 || -$offset_before
   balance_lane_clocks $clock_balance_master $clock_balance_half_step $clock_pin_tolerance {}
   upsize_slow_drivers
   set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 0
+  repair_hold 0
+  detailed_placement
+  global_route -end_incremental
+  eco_route
+  set router_report eco_drc.rpt
+}
+
+# A second round for what the reroute left: a hold miss of 2.8 ps at FF between two read merge registers stood
+# after the first round's route.
+set_case_analysis 0 [get_ports scan_en]
+set setup_after [worst_slack -max]
+set hold_after [worst_slack -min]
+puts [format "eco: after the first round, setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
+if {$setup_after < 0 || $hold_after < 0} {
+  remove_fillers
+  global_route -start_incremental
   repair_timing -setup -setup_margin 0
   repair_hold 0
   detailed_placement

@@ -16,7 +16,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 # The base top's wires as the base extracted them, with the final lanes' timing views. They are not extracted
 # again here: the final lanes' pins carry the final lanes' own wires at each pin, which the base's routes meet,
 # and the extraction stops on those faults (RCX-0577) until the reroute below has removed them.
-read_spef $::env(BASE_TOP_DIR)/final.spef
+read_parasitics $::env(BASE_TOP_DIR)/final.spef
 
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
