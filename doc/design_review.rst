@@ -260,3 +260,114 @@ The final revision's plan (interference excision in the lane, on the frozen base
        is the base's, and the residual is the flagged share of the true offset.
      - Model tests and final lane bench ``+test=excise``, case ``clipped_burst``, with bin 0 within the
        specification's bound.
+
+Lane clock plan
+---------------
+
+The lane's clock plan of release 1.1 was reviewed in the same way, by a reviewer who had only the statement of
+work and the specification with the plan's draft (commit 0f53bb0: the trunk from the pin to ten tap points).
+The plan that stands after it keeps the builder's tree; the rows below say what each finding changed and what
+covers it. Figures of runs are in ``runs/lane_clock_structure.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-01
+     - With the top at its 360 ps budget and the lane at the trunk's 225 ps plus a latest tap 20 ps late, a
+       register arrives at 605 ps derated, over the 600 ps limit; the draft drops the lane budget and gives no
+       split that adds up.
+     - Blocks release
+     - Confirmed by a run: a rebuild of trunk-5 put the top's latest register at 604.8 ps. The trunk is not
+       kept; the builder's tree stays, and the Budgets' figures stand as the plan's, with their misses in the
+       pending list.
+     - Flat timing's insertion check at every mode and corner (``make flat-timing``), a requirement that fails
+       the target; builder-1 reads 498.8 ps.
+   * - CR-02
+     - Two registers under different taps at one nominal arrival: 8% of 160 ps is 12.8 ps for the pair, not 24
+       to 26 ps, so the draft's "under 6 ps left for the nominal spread" does not follow; and faster early slews
+       widen the gap rather than narrow it.
+     - Must fix
+     - The draft's 8% was each side's share, not the pair's spread. The record now gives the measured figures:
+       the late arrival about 9% over its midway and the early 9% under, 24 to 29 ps on 305 to 340 ps of
+       unshared branches, with the slews widening the gap.
+     - ``make clock-paths`` (``checks/lane_clock_paths.py``), which splits the worst pair into nominal spread and
+       derate on the unshared branches, on rebuild-2 and each trunk run.
+   * - CR-03
+     - The branch's 28 ps and 90 to 100 ps slew are those of a min-width wire, while the plan routes double
+       width; either the plan is not built as written or the derivation describes another wire.
+     - Must fix
+     - The former: the router laid every branch segment as a ``TAPER`` wire at the layer's width; the rule's
+       spacing held. Stated in the specification and the record.
+     - The routed DEF of trunk-4 (``NONDEFAULTRULE clock_trunk``, ``TAPER`` on every segment) and its SPEF
+       (2.8 kOhm per branch). Not mended: the trunk is not kept.
+   * - CR-04
+     - Memories hung on the hub are about 130 ps ahead of the registers; a register driving the farthest bank
+       loses that much of its cycle, and hold at the memory outputs rests on typical-only views.
+     - Must fix
+     - With the builder's tree the memory buffers hang three levels above the nearest register's leaf, as in
+       release 1.0: 137.5 to 202.9 ps against registers at 180.9 to 207.1 ps (rebuild-2). The specification
+       says which pins the skew figures count (registers only).
+     - Lane sign-off's slack and clocks checks (memory paths marked as estimates there); ``make clock-paths``
+       lists the memory clock pins' arrival.
+   * - CR-05
+     - The plan does not say where the lane's port registers sit or whether the 15 ps port budget is nominal;
+       a read-port tap left 12 ps early gives 16 to 22 ps across a port.
+     - Must fix
+     - The flat timing's port pairs are measured midway between early and late arrival, so nominal. builder-1
+       reads 20.7 ps at the base and 25.6 ps at the final revision; the budget stays in the pending list.
+     - Flat timing's port pair figures at both revisions.
+   * - CR-06
+     - The final lane's root can only be made later, and one root setting cannot bring both the mean and the
+       port registers within 5 ps when the final lane's port registers sit differently against its mean.
+     - Must fix
+     - Confirmed: builder-1's final lane has its port registers 7.7 ps later against its own mean than the
+       base's, which leaves 1.2 ps either way, and its mean reads -6.07 ps after the route. The match now keeps
+       the root size whose larger offset of the two is least, measured alike on both lanes. Still open.
+     - ``make check-lane-clock-final``, failing on builder-1 (listed in the README).
+   * - CR-07
+     - The tap balance has no defined target or stop; a stage can overshoot, the add-only rules ratchet the
+       insertion, and a small branch buffer on 140 um worsens the slew.
+     - Should fix
+     - The balance's target became the latest tap, measured again each round, with eight rounds at most;
+       trunk-5's insertion rose by 23 ps against trunk-4 by it. Not kept with the trunk.
+     - The ECO logs' ``clock balance`` lines of trunk-4 and trunk-5.
+   * - CR-08
+     - Clock gate copies: untimed enables over 260 um, small copies arriving early, no bound on their number,
+       and no statement of which checks cover them.
+     - Should fix
+     - trunk-1 made 21 copies. The lane sign-off on trunk-5's lane passed with them (equivalence, clocks,
+       gating checks: trial-1). Not kept with the trunk.
+     - trial-1's lane sign-off (not recorded).
+   * - CR-09
+     - The hub's place is a segment in Manhattan distance, partly over a bank, and the root-to-hub trunk has no
+       term in the 48 ps.
+     - Should fix
+     - The hub takes the segment's middle and is pulled 2 um under the banks where it falls on one; the 48 ps
+       is the measured root, trunk wire and hub (23.5, 3.3 and 24.4 ps in trunk-4).
+     - ``make clock-paths`` on trunk-4.
+   * - CR-10
+     - Matching every branch to the longest makes every pair's unshared part 160 ps and puts about 1,400 um of
+       meander on M5 and M6, up to 100 um of it in a band 17.5 um tall.
+     - Should fix
+     - Routed (trunk-1 to trunk-5 routed with no marker), and the cost stands as the review says: it is one of
+       the reasons the trunk is not kept. trunk-2 halved the branches with relays and lost 9 ps of insertion.
+     - trunk-1 to trunk-5's route logs; the record's table.
+   * - CR-11
+     - Hold and scan shift across taps are not planned.
+     - Should fix
+     - The scan chains are reordered by clock leaf after the tree in either structure; the reorder's two faults
+       found on the way are mended.
+     - ``make check-gates-lane`` and ``check-scan-top`` on the final netlists.
+   * - CR-12
+     - The budgets are stated twice and one statement is wrong; the stage figures name no run; the Vt of the
+       trunk's cells is not given.
+     - Note
+     - The specification gives the chosen tree's figures with the record's run names; the trunk's cells are
+       SLVT.
+     - Reading.

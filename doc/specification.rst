@@ -442,39 +442,33 @@ Derated at SS, the insertion is at most 600 ps and the skew over all registers o
 The plan's budgets within that are 360 ps to the lane pins with the pins within 20 ps of each other, 200 ps
 from the lane pin with 30 ps of skew, and 15 ps between the registers on the two sides of every lane port.
 
-The lane's clock enters at the middle of its south edge. A root buffer (``clk_root``) at the pin drives a trunk
-to a hub buffer (``clk_hub``), which stands at the point whose longest Manhattan way to the ten tap points is
-least. The tap points are the middles of ten register clusters with nearly the same number of registers each:
-six over the west datapath (DC removal, window and FFT) in two columns of three, and four along the band under
-the banks. The hub drives one branch buffer for each tap point, placed beside it, and each branch ends at the
-tap buffer (``clk_tap_N``, ``BUFx16f``). The branches are matched in length to within 2 um of the longest, and
-the trunk and branches are routed on M5 and M6 under a rule of double width and spacing. All the trunk's cells
-are SLVT, the root and hub ``BUFx24``.
+The lane's clock enters at the middle of its south edge. The tree builder builds the lane's tree from the
+pin, with the root buffer ``clk_root`` beside it, SLVT buffers from ``BUFx6f`` to ``BUFx16f`` and a skew aim of
+20 ps. The memories' clock pins are taken off before the tree and hung three levels above the nearest
+register's leaf afterwards, each through a buffer of its own, the bank pairs' in the short rows at the top of
+their pin gaps, so that the memories are clocked ahead of the registers around them.
 
-A clock gate whose registers lie under several taps gets a copy under each further tap, with the same enable
-and test inputs, so that every tree stays inside its cluster. The gates are ``ICGx4_ASAP7_75t_SL``, since a
-``ICGx1`` needed two more buffer levels behind it. The tree builder works below the gates first and then below
-the taps, where it counts the time behind each gate. The memories' clock buffers, the bank pairs' buffers in
-their pin gaps among them, hang on the hub net and clock the memories ahead of the registers around them.
+The final lane's tree is built the same way. In its ECO stage, on the extracted wires, its root takes the size,
+or a delay stage ahead of it, that brings the mean arrival at its registers and the mean at its port registers
+both closest to the base lane's, both measured at the same point of the two lanes' ECO stages and without a
+driver on the pins. The final top's frozen balance rests on that match.
 
-On the extracted wires of the routed lane each tap is brought toward the latest tap, midway between early and
-late arrival. A tap more than 15 ps early gets a delay stage (``BUFx12f``) ahead of its tap buffer, and one
-more than 2 ps early has its branch buffer stepped down from ``BUFx24`` towards ``BUFx4f``, for up to eight
-rounds. The final lane's root then takes the size, or a delay stage ahead of it, that brings its port registers
-closest to the base lane's arrival as the base's timing views give it, with a second pass after the route.
-
-The plan's lane budgets are not met by this structure, for these reasons. The registers' clusters lie over an
-L of 217 by 101 um, and the farthest two clusters are about 260 um apart, so a branch from any hub is about
-140 um long. On min-width M5 and M6 such a branch is about 2.8 kOhm and 21 fF, and it reaches the tap with a
-slew of 90 to 100 ps. Per stage at SS, late: root 23 ps, hub 25 ps, branch buffer 25 to 30 ps, branch wire
-28 ps, tap buffer 32 ps, gate 48 ps and leaf buffer 25 ps. Two registers under different taps share only the
-root and hub, about 48 ps, and about 160 ps of each path lies after the hub. The early and late arrivals of
-such a path differ by about 8% of it (5% derate each way, less the faster early slews), so the derate alone
-puts 24 to 26 ps on the worst pair. The 30 ps budget would leave under 6 ps for the clusters' nominal spread,
-and the routed taps land within about 15 to 20 ps of each other. The insertion from the pin is the shared
-48 ps, the 160 ps after the hub and the register's own wire, about 225 ps, and the balance adds to it whatever
-the latest tap is late. The measured figures of the chosen structure and of the others tried are in
-``runs/lane_clock_structure.rst``.
+The plan's lane budgets (200 ps from the pin, 30 ps of skew) are not met. The routed base lane reads about
+215 ps and 53 ps derated in the flat timing, and the lane alone the same skew, measured over every pair of its
+registers (memory clock pins are not counted) with the shared part's pessimism removed. Of the worst pair's 53 ps, about half is nominal spread and
+half the derates on the branches that the two registers do not share, since the builder's tree parts at its
+root. A designed trunk was tried to lengthen the shared part: a hub at the point with the least longest way to
+ten register clusters, a branch buffer at the hub for each cluster, branches matched in length on M5 and M6,
+a tap buffer at each cluster, copies of the clock gates under each tap and the builder below gates and taps.
+It brought the lane's skew to 42 to 47 ps and its insertion to 225 to 250 ps, and its port pairs from 31 to
+21 ps, but the shared part stayed at about 48 ps. The registers lie over an L of 217 by 101 um whose farthest
+clusters are about 260 um apart, so every branch is about 140 um long. The router laid the branches at the
+layer's own width despite the rule of double width (the rule's spacing held), about 2.8 kOhm and 21 fF, and
+the tap buffers saw slews of 90 to 100 ps. About 160 ps of each register's path then lies after the hub, and
+the measured derates on it (the late arrival about 9% above the midway one, the early 9% below, since the
+derates also widen the slews) put 24 to 29 ps on the worst pair before any nominal spread. The later lane took
+the top's tree with it, and in one run the latest register of the top came to 604.8 ps, over the 600 ps limit,
+so the builder's tree stays. The runs are recorded in ``runs/lane_clock_structure.rst``.
 
 Floorplan
 ---------
