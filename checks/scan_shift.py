@@ -16,7 +16,8 @@ BENCH = ROOT / "tb" / "scan" / "scan_shift_tb.sv"
 # cell name prefix: scan input, chain output, inverts
 SCAN_FLOPS = {"SDFH": ("SI", "QN", True)}
 # cells a chain may pass between its flops: input, output, inverts
-CHAIN_CELLS = {"BUF": ("A", "Y", False), "HB": ("A", "Y", False), "INV": ("A", "Y", True)}
+# Repair puts clock inverters (CKINVDC) on scan paths too.
+CHAIN_CELLS = {"BUF": ("A", "Y", False), "HB": ("A", "Y", False), "INV": ("A", "Y", True), "CKINV": ("A", "Y", True)}
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 TRACE_DEPTH = 64
 

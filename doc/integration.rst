@@ -172,3 +172,9 @@ has no such rule (``runs/lane_router_marker.rst``). The marker lies inside the l
 reports no marker at the lanes' pins.
 ``signoff run --release`` passes at both levels of both revisions on closing-3's layouts and record, and these
 notes are part of release 1.0 (tag ``v1.0``; the README's Release section).
+
+Since release 1.0 the lane's grid cuts a supply strap's end back where it comes within the technology LEF's
+spacing of a south pin (one VSS strap end at ``cfg_wdata[2]``, cut from 0.521 to 0.529 um), so the router leaves
+no marker in either lane revision and nothing is waived. No pin moves: outline and all 210 pins of both lane
+revisions equal release 1.0's base lane (``runs/lane_router_marker.rst``). These layouts are not released; a
+top integrated against release 1.0's views keeps them.

@@ -251,3 +251,20 @@ The cut handles pins out past a strap's end only. A pin alongside a strap is lef
 spacing asked comes from the spacing table alone, not from the LEF's end-of-line or corner rules. The rail check
 counts stacks on the rail piece under the cut; it does not trace the grid's connectivity, which
 ``check_power_grid`` in the place stage does.
+
+On main
+~~~~~~~
+
+The cut (bcdc6ff) is merged with the scan reorder mended (``runs/lane_clock_structure.rst``, faults found on the
+way), and ``checks/router_waivers.tsv`` holds no waiver. Run trial-2: a clean checkout of 0f53bb0 with an empty
+build folder, ``make -j3 signoff THREADS=6 SIGNOFF_THREADS=9`` without ``--record``.
+
+- The floorplan cuts one strap end (``strap end: VSS M5 124.440-124.560 um cut from 0.521 to 0.529 um for
+  cfg_wdata[2], 0 shapes removed``), at both lane revisions.
+- The router's check of each lane's final database reads 0 markers at the base and the final lane; the tops'
+  are in the run's router-markers step (README, Status).
+- Outline and pins of both lane revisions against release 1.0's base lane (``checks/frozen_compare.py`` with
+  rebuild-2's base ``final.def``, which is closing-3's byte for byte): outline equal and 0 of 210 pins changed,
+  at the base and at the final lane.
+- ``make check-router-markers-selftest`` keeps its unmatched-waiver case with a waiver file of its own, since
+  the project's file is now empty.

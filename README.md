@@ -18,6 +18,32 @@ slave and sequencer in the south strip, under the M8 and M9 supply mesh. The rou
 Status
 ------
 
+Release 1.0 (below) is the signed-off design. Work towards release 1.1 is open on `main`: the lane's clock
+tree as a designed structure, its south pins clear of the supply straps, both revisions laid out again, and
+`make signoff` split into steps that run side by side. Where it stands, from run trial-2 (a clean checkout of
+0f53bb0 with an empty build folder, `make -j3 signoff THREADS=6 SIGNOFF_THREADS=9`, without `--record`) and the
+records it names:
+
+- Lane clock: five trunk structures from the pin to ten register clusters brought the lane's skew to 42 to
+  47 ps and its port pairs to about 21 ps, but left its insertion at 225 to 250 ps, and in one run put the
+  top's latest register at 604.8 ps, over the 600 ps limit. The builder's tree stays (`runs/lane_clock_structure.rst`,
+  which also reads where release 1.0's 221.5 ps and 52.0 ps come from and why the lane alone reads 27.8 ps
+  by the sign-off's measure and 52.0 ps by the flat timing's). The specification's Clocks section describes the
+  tree and the trunk's figures, and the plan change had a review of its own (`doc/design_review.rst`, Lane
+  clock plan, CR-01 to CR-12).
+- Router markers: the lane's grid cuts one strap end clear of the south pin `cfg_wdata[2]`, with no pin moved
+  (outline and all 210 pins of both lane revisions equal release 1.0's base lane); 0 markers in both lane
+  revisions and no waiver left (`runs/lane_router_marker.rst`).
+- Faults of the flow found and mended: the scan reorder could leave a functional load, such as the reset
+  synchroniser's fanout, on a chain's new end; parasitics were read for the slow corner only in sessions with
+  both corners, which hid a 2.8 ps hold miss at FF in the top; the final lane's clock match compared unlike
+  estimates (`runs/lane_clock_structure.rst`).
+- trial-2's base lane: SIGNOFF PASS rfft_lane, 29 passed. Flat timing of the base: insertion 498.8 ps and skew
+  over all registers 89.8 ps (requirement met), lane insertion 215.3 ps, lane skew 53.1 ps, lane pins 24.4 ps,
+  port pairs 20.7 ps (325 over 15 ps): the plan's budgets still miss (`signoff/pending`).
+- Open: the final lane's clock arrival against the base's (FR-02's check) misses its 5 ps in trial-2
+  (+6.00 ps on the mean and at the port registers); the closing run and the release runs of 1.1 have not run.
+
 Closing-3: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit b94445c, with the build folder
 of the run before it (closing-2, cd8fd06), from which make redid every stage whose inputs had changed. Its
 verdicts:
@@ -64,8 +90,10 @@ Open:
   between the south pin cfg_wdata[2] and the end of a 0.12 um VSS strap, 71.5 nm corner to corner against the
   technology LEF's 72 nm beside a wide wire. The kit's DRC deck has no spacing rule for wide M5, and the shapes
   are wider apart than its 24 nm and 40 nm. The cause is the south pins' strap keep-out, which sits half a
-  strap east of the straps; the fix moves pins and needs a new layout of both revisions
-  (`runs/lane_router_marker.rst`).
+  strap east of the straps. Mended on `main` by cutting the strap's end, with no pin moved; the waiver is gone,
+  and the mended layouts are not yet released (`runs/lane_router_marker.rst`).
+- On `main`: the final lane's clock arrival against the base's misses 5 ps (`signoff/pending`, row
+  lane_clock_final; trial-2 +6.00 ps mean and port registers).
 
 Known limits of the sign-off evidence, from the reports of closing-3 (`runs/signoff/`) unless named:
 
@@ -197,6 +225,7 @@ OpenROAD, KLayout, Verilator, Python 3 with NumPy, and rumur for `make model`.
 | `make final-source` | The final revision's copy of the tree with the patches of `eco/` applied, in `build/final/src`. |
 | `make final-lane-final`, `make final-top-final` | The final lane from the base lane's floorplan database, and the final top as an ECO on the base top's routed layout. |
 | `make handoff`, `make handoff-final` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels of each revision, in `build/handoff/`. |
-| `make signoff` | Both revisions at both levels from a clean checkout to GDS, the sign-off command at each level, then the project's checks: scan shift and four-state reset simulations, the lane abstract's check against the layout tool's own abstract, the router's markers in the four final databases against `checks/router_waivers.tsv`, flat timing, utilization, SLVT share, channels, taps, memory power, and the final lane's clock arrival against the base's. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` (a closing run); `--release` applies the release bars, and the command takes only one of the two in a run. |
+| `make signoff` | Both revisions at both levels from a clean checkout to GDS, the sign-off command at each level, then the project's checks: scan shift and four-state reset simulations, the lane abstract's check against the layout tool's own abstract, the router's markers in the four final databases against `checks/router_waivers.tsv`, flat timing, utilization, SLVT share, channels, taps, memory power, and the final lane's clock arrival against the base's. Each sign-off run and each check is a step of its own (`mk/signoff.mk`), so `make -j3 signoff` runs the layouts, the checks and the sign-off runs side by side; the four sign-off runs take one lock and run one at a time, since a top's run needs up to 33 GB. `THREADS` sets the layout stages' threads and `SIGNOFF_THREADS` the sign-off runs'. Every step leaves its exit status, wall time and log in `build/signoff/status/`, and the target prints them and fails if any step failed. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` (a closing run); `--release` applies the release bars, and the command takes only one of the two in a run. |
+| `make clock-paths` | Each lane's clock insertion and worst register pair from the flat timing and from the lane's own tree, split into stages, nominal spread and the derates on the branches the pair does not share (`checks/lane_clock_paths.py`). |
 | `make model` | The protocol models (about 75 s, not in CI). |
 | `make pictures` | The layout pictures of the routed lane and top. |
