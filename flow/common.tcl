@@ -741,6 +741,17 @@ proc eco_route {} {
   read_parasitics $results/eco_after.spef
 }
 
+# An ECO round on a routed database: the fillers out, the edits (a script run at the top level), placement and
+# the incremental global route, then the detailed route and extraction.
+proc eco_round {edits} {
+  remove_fillers
+  global_route -start_incremental
+  uplevel #0 $edits
+  detailed_placement
+  global_route -end_incremental
+  eco_route
+}
+
 # A routed stage's extracted parasitics, paths at both ends, clock and figures, on the parasitics just extracted.
 proc report_routed_stage {stage} {
   set results $::env(RESULTS_DIR)

@@ -48,7 +48,8 @@ TOP_LAYOUT = $(TOP_COPY)/$(FIGURES_TOP_STAGE).def
 
 # flat timing, one session for each mode and corner
 
-$(FLAT)/%/lane_ports.tsv: $(SNAPSHOT)/inputs.stamp checks/flat_timing.tcl checks/clock_trace.tcl flow/common.tcl constraints/rfft_top.sdc
+$(FLAT)/%/lane_ports.tsv: $(SNAPSHOT)/inputs.stamp checks/flat_timing.tcl checks/clock_trace.tcl checks/timer_session.tcl \
+  flow/common.tcl constraints/rfft_top.sdc
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_OUTPUT=$(@D) $(FLAT_INPUTS) \
@@ -60,7 +61,8 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/lane_ports.tsv)
 # The lane's own clock tree, timed as its own sign-off times it, beside the flat run's lanes
 LANE_TREE := $(FIGURES)/lane_tree
 .PHONY: clock-paths
-$(LANE_TREE)/%/clock_tree.tsv: $(SNAPSHOT)/inputs.stamp checks/lane_clock_tree.tcl checks/clock_trace.tcl flow/common.tcl \
+$(LANE_TREE)/%/clock_tree.tsv: $(SNAPSHOT)/inputs.stamp checks/lane_clock_tree.tcl checks/clock_trace.tcl checks/timer_session.tcl \
+  flow/common.tcl \
   constraints/rfft_lane.sdc
 	rm -rf $(@D)
 	mkdir -p $(@D)

@@ -220,6 +220,21 @@ proc build_clock_trunk {clock_port} {
     branch_nets $branch_nets relay_nets $relay_nets tap_nets $tap_nets
 }
 
+# A delay stage ahead of a clock pin, beside its cell, on a net of its own
+proc clock_stage_ahead {iterm master name} {
+  set block [ord::get_db_block]
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$stage findITerm A] connect [$iterm getNet]
+  [$stage findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  $stage setLocation {*}[[$iterm getInst] getLocation]
+  $stage setPlacementStatus PLACED
+  return $stage
+}
+
 # the nets behind the clock gates
 proc gated_clock_nets {} {
   set nets {}
@@ -290,17 +305,8 @@ proc balance_clock_taps {sizes tolerance stage_master stage_delay rounds} {
       set index [lsearch -exact $sizes [[$branch getMaster] getName]]
       set note ""
       if {$round < $rounds && $offset < -$stage_delay} {
-        set stage [odb::dbInst_create $block [[ord::get_db] findMaster $stage_master] \
+        set stage [clock_stage_ahead [$tap findITerm A] $stage_master \
                      "[$tap getName]_delay_[incr ::clock_delay_stages]"]
-        set feed [odb::dbNet_create $block "[$stage getName]_clk"]
-        $feed setSigType CLOCK
-        set input [$tap findITerm A]
-        [$stage findITerm A] connect [$input getNet]
-        [$stage findITerm Y] connect $feed
-        $input disconnect
-        $input connect $feed
-        $stage setLocation {*}[$tap getLocation]
-        $stage setPlacementStatus PLACED
         set note ", [$stage getName] ahead of it"
         incr changed
         lappend resized [$stage getName]
@@ -357,16 +363,7 @@ proc match_clock_arrival {target sizes stage_master tolerance} {
     lassign $best size worst mean port
     replace_cell [$root getName] $size
     if {$worst <= $tolerance || max($mean, $port) > -$tolerance || $stages >= 2} break
-    set net [[$root findITerm A] getNet]
-    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $stage_master] clk_match_[incr stages]]
-    set feed [odb::dbNet_create $block clk_match_${stages}_clk]
-    $feed setSigType CLOCK
-    [$stage findITerm A] connect $net
-    [$stage findITerm Y] connect $feed
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $feed
-    $stage setLocation {*}[$root getLocation]
-    $stage setPlacementStatus PLACED
+    clock_stage_ahead [$root findITerm A] $stage_master clk_match_[incr stages]
   }
   puts [format "clock: root %s with %d stages, mean %+.1f ps and port registers %+.1f ps from the target" $size \
           $stages $mean $port]

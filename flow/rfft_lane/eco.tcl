@@ -25,15 +25,12 @@ set slew_before [sta::max_slew_violation_count]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew misses" $setup_before $hold_before $slew_before]
 set router_report route_drc.rpt
 if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0 || [llength $clock_resized]} {
-  remove_fillers
-  global_route -start_incremental
-  upsize_slow_drivers
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 0
-  repair_hold 0
-  detailed_placement
-  global_route -end_incremental
-  eco_route
+  eco_round {
+    upsize_slow_drivers
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 0
+    repair_hold 0
+  }
   set router_report eco_drc.rpt
 }
 
@@ -52,11 +49,7 @@ if {[info exists ::env(CLOCK_ARRIVAL_TARGET)]} {
   close $stream
   set_case_analysis 0 [get_ports scan_en]
   if {[match_clock_arrival $target $clock_root_sizes $clock_delay_stage $clock_match_tolerance]} {
-    remove_fillers
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
-    eco_route
+    eco_round {}
     set router_report eco_drc.rpt
   }
 }

@@ -29,19 +29,16 @@ puts [format "eco: before, top registers %.1f ps from the lanes' mean, lane pins
 set router_report route_drc.rpt
 if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0 || -$offset_before > $clock_balance_half_step ||
     $spread_before > $clock_balance_half_step} {
-  remove_fillers
-  global_route -start_incremental
-  balance_lane_clocks $clock_balance_master $clock_balance_half_step $clock_pin_tolerance {}
-  balance_top_leaves $clock_balance_master $clock_balance_half_step $clock_leaf_percentile 3 \
-    [lane_register_arrival]
-  balance_lane_clocks $clock_balance_master $clock_balance_half_step $clock_pin_tolerance {}
-  upsize_slow_drivers
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 0
-  repair_hold 0
-  detailed_placement
-  global_route -end_incremental
-  eco_route
+  eco_round {
+    balance_lane_clocks $clock_balance_master $clock_balance_half_step $clock_pin_tolerance {}
+    balance_top_leaves $clock_balance_master $clock_balance_half_step $clock_leaf_percentile 3 \
+      [lane_register_arrival]
+    balance_lane_clocks $clock_balance_master $clock_balance_half_step $clock_pin_tolerance {}
+    upsize_slow_drivers
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 0
+    repair_hold 0
+  }
   set router_report eco_drc.rpt
 }
 
@@ -52,13 +49,10 @@ set setup_after [worst_slack -max]
 set hold_after [worst_slack -min]
 puts [format "eco: after the first round, setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
 if {$setup_after < 0 || $hold_after < 0} {
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 0
-  repair_hold 0
-  detailed_placement
-  global_route -end_incremental
-  eco_route
+  eco_round {
+    repair_timing -setup -setup_margin 0
+    repair_hold 0
+  }
   set router_report eco_drc.rpt
 }
 
