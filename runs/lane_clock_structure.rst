@@ -226,39 +226,64 @@ After five structures, the builder's tree stays (builder-1, ``set clock_structur
 builder-1
 ---------
 
+builder-1 is run trial-2: a clean checkout of 0f53bb0 (the flow of 3650083) with an empty build folder,
+``make -j3 signoff THREADS=6 SIGNOFF_THREADS=9`` without ``--record``. A rebuild of bd43544's refactored ECO
+scripts in another build folder at 6 threads wrote the same four final DEF files byte for byte.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (closing-3), base / final
-     - builder-1, base / final
+     - builder-1 (trial-2), base / final
    * - Lane insertion from its pin (ps, 200)
      - 221.5 / 230.5
-     - 215.3 / 218.6
+     - 215.3 / 214.4
    * - Lane skew (ps, 30)
      - 52.0 / 56.9
-     - 53.1 / 61.2
+     - 53.1 / 61.5
    * - Lane pin spread (ps, 20)
      - 26.2 / 26.3
-     - 24.4 / 25.3
+     - 24.4 / 25.2
    * - Port pairs, worst (ps, 15) and pairs over
      - 31.4 (663) / 35.9 (847)
-     - 20.7 (325) / 25.6 (639)
+     - 20.7 (325) / 27.2 (576)
    * - Insertion, all registers (ps, 600)
      - 544.2 / 549.2
      - 498.8 / 498.8
    * - Skew, all registers (ps, 100)
      - 82.1 / 91.6
-     - 89.8 / 92.1
+     - 89.8 / 95.7
+   * - Setup / hold WNS, flat (ps, SS / FF)
+     - +37.9 / +5.3, +36.3 / +5.3
+     - +48.6 / +7.5, +59.5 / +7.4
    * - Final lane against the base, mean / port registers (ps, 5)
      - +3.03 / +4.11
      - -6.07 / +1.69
+   * - Lane alone: insertion / skew, nominal + derate (ps)
+     - 223.3 / 52.0, 25.0 + 27.0 (base)
+     - 217.1 / 53.1, 25.0 + 28.2 (base); 216.0 / 61.5, 33.3 + 28.3 (final)
+   * - Lane hold buffers, clock power (mW), cells, base / final
+     - 1,169, 3.65, 27,253 / 1,024, 3.76, 28,642
+     - 831, 3.42, 26,840 / 845, 3.90, 28,585
+   * - Top cells, hold buffers (base)
+     - 26,348, 2,599
+     - 26,018, 2,767
+   * - Lane utilization, base / final (%)
+     - 52.00 / 54.71
+     - 51.54 / 54.74
+
+The lane's own tree is release 1.0's, and its figures move only with the layout around it: the strap cut moved
+every placement, and the flat figures of both revisions move by a few ps either way. The top's tree reaches the
+lane pins 43 ps earlier than in closing-3 (276.9 against 319.8 ps), which takes the insertion over all
+registers from 544.2 to 498.8 ps. The final revision's skew over all registers, 95.7 ps, leaves 4.3 ps to the
+requirement, against closing-3's 8.4 ps.
 
 builder-1's final lane misses the project's 5 ps on its mean arrival: its port registers sit 7.7 ps later
-against its own mean than the base's do (10.35 against 2.6 ps), which leaves 1.2 ps either way for the root's
-match, and the ECO's route moved the final lane 2.5 ps after the match. The figures of builder-1 come from the
-build folder of working files of 3650083 (the final lane's ECO match and the top's ECO of that commit); the
-closing run of release 1.1 has not run.
+against its own mean than the base's do (10.35 against 2.59 ps in the views), which leaves 1.2 ps either way
+for one root size to bring both within 5 ps; the ECO stage's match chose the root whose two offsets were
+-3.5 ps and +4.2 ps, and the route after it moved the mean by 2.6 ps more. Hold buffers by interface were not
+counted.
 
 Faults found on the way
 -----------------------
@@ -281,6 +306,5 @@ Faults found on the way
   in builder-1, with the root at its largest. The match now runs in the final lane's ECO stage against the
   base's figures from the same point of its ECO stage (``eco_arrival.txt``).
 
-Not run: the lane sign-off on builder-1's lanes, the tops' sign-off, the mutants and DRC of any new layout.
-One whole sign-off ran on trunk-5's base lane (trial-1: ``SIGNOFF PASS rfft_lane: 29 passed``, not recorded);
-its layout is not the one kept.
+Sign-off: one whole run on trunk-5's base lane (trial-1: ``SIGNOFF PASS rfft_lane: 29 passed``, not recorded),
+whose layout is not the one kept, and trial-2's four runs on builder-1 (README, Status).

@@ -42,7 +42,7 @@ records it names:
   over all registers 89.8 ps (requirement met), lane insertion 215.3 ps, lane skew 53.1 ps, lane pins 24.4 ps,
   port pairs 20.7 ps (325 over 15 ps): the plan's budgets still miss (`signoff/pending`).
 - Open: the final lane's clock arrival against the base's (FR-02's check) misses its 5 ps in trial-2
-  (+6.00 ps on the mean and at the port registers); the closing run and the release runs of 1.1 have not run.
+  (-6.07 ps on the mean; +1.69 ps at the port registers, within it); the closing run and the release runs of 1.1 have not run.
 
 Closing-3: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit b94445c, with the build folder
 of the run before it (closing-2, cd8fd06), from which make redid every stage whose inputs had changed. Its
@@ -93,7 +93,7 @@ Open:
   strap east of the straps. Mended on `main` by cutting the strap's end, with no pin moved; the waiver is gone,
   and the mended layouts are not yet released (`runs/lane_router_marker.rst`).
 - On `main`: the final lane's clock arrival against the base's misses 5 ps (`signoff/pending`, row
-  lane_clock_final; trial-2 +6.00 ps mean and port registers).
+  lane_clock_final; trial-2 -6.07 ps on the mean, +1.69 ps at the port registers).
 
 Known limits of the sign-off evidence, from the reports of closing-3 (`runs/signoff/`) unless named:
 
