@@ -35,6 +35,7 @@ if {$clock_structure eq "trunk"} {
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_aim \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
   [[ord::get_db_block] findInst clkbuf_0_clk] rename clk_root
+  replace_cell clk_root $clock_root_lane
 }
 attach_macro_clocks $memory_clocks $clock_macro_buffer $clock_macro_levels
 detailed_placement

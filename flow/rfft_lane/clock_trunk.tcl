@@ -326,14 +326,20 @@ proc balance_clock_taps {sizes tolerance stage_master stage_delay rounds} {
   return $resized
 }
 
-# The lane's clock arrival as the top sees it, without a driver on the pins: the figures of lane_clock_arrival.
+# The lane's clock arrival from the input of the first cell behind the clock pin: the figures of
+# lane_clock_arrival less that input's arrival. Constraints read again keep the driver of their first reading
+# on the pin, and the driver's delay follows the root's size, which put 2.8 ps between two lanes' figures
+# taken from the pin.
 proc lane_view_arrival {} {
-  set ::env(LANE_VIEWS) 1
-  load_constraints $::sdc
-  set_drive 0 [all_inputs]
+  set entry [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"]
+  if {[llength $entry] != 1} {
+    error "the clock pin drives [llength $entry] cells"
+  }
+  set start [get_property $entry arrival_max_rise]
   set figures [lane_clock_arrival]
-  unset ::env(LANE_VIEWS)
-  load_constraints $::sdc
+  foreach key {mean_ps min_ps max_ps port_mean_ps} {
+    dict set figures $key [format %.2f [expr {[dict get $figures $key] - $start}]]
+  }
   return $figures
 }
 

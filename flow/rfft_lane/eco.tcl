@@ -36,7 +36,8 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0 || [llength $clock
 
 # The arrival at this point of the stage, which the final lane is brought to, both measured alike. The final
 # lane's root is then sized so that its mean and port registers both come close to the base's, and the route
-# follows.
+# follows. The route after the first match moved the lane by 2.6 ps, so a second match, timed on the wires
+# just routed, follows where the two are not both within the tolerance.
 set arrival [lane_view_arrival]
 set stream [open $results/eco_arrival.txt w]
 dict for {key value} $arrival {
@@ -48,9 +49,15 @@ if {[info exists ::env(CLOCK_ARRIVAL_TARGET)]} {
   set target [read $stream]
   close $stream
   set_case_analysis 0 [get_ports scan_en]
-  if {[match_clock_arrival $target $clock_root_sizes $clock_delay_stage $clock_match_tolerance]} {
+  for {set pass 0} {$pass < 2} {incr pass} {
+    if {![match_clock_arrival $target $clock_root_sizes $clock_delay_stage $clock_match_tolerance]} break
     eco_round {}
     set router_report eco_drc.rpt
+    set routed [lane_view_arrival]
+    set mean [expr {[dict get $routed mean_ps] - [dict get $target mean_ps]}]
+    set port [expr {[dict get $routed port_mean_ps] - [dict get $target port_mean_ps]}]
+    puts [format "clock: routed, mean %+.1f ps and port registers %+.1f ps from the target" $mean $port]
+    if {max(abs($mean), abs($port)) <= $clock_match_tolerance} break
   }
 }
 

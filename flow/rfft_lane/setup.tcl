@@ -98,9 +98,13 @@ set clock_tap_tolerance 2.0
 # a tap more than about a stage early gets a delay stage ahead of its tap buffer
 set clock_delay_stage BUFx12f_ASAP7_75t_SL
 set clock_stage_delay 15.0
-# The final lane's root takes the one of these sizes that brings its port registers closest to the base's.
-set clock_root_sizes {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
-  BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+# The final lane's root takes the one of these cells whose larger offset from the base's mean and port-register
+# arrival is least. Both lanes' roots are LVT after the tree is built, so that the final lane has cells on
+# both sides of the base's arrival: with SLVT roots its arrival came in steps of about 4 ps, all on one side of
+# the two offsets' middle.
+set clock_root_lane BUFx24_ASAP7_75t_L
+set clock_root_sizes {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL \
+  BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_SL BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_L}
 set clock_match_tolerance 2.0
 
 # repair margins, ps: hold keeps room for the extracted wires of the route
