@@ -327,9 +327,11 @@ covers it. Figures of runs are in ``runs/lane_clock_structure.rst``.
        port registers within 5 ps when the final lane's port registers sit differently against its mean.
      - Must fix
      - Confirmed: builder-1's final lane has its port registers 7.7 ps later against its own mean than the
-       base's, which leaves 1.2 ps either way, and its mean reads -6.07 ps after the route. The match now keeps
-       the root size whose larger offset of the two is least, measured alike on both lanes. Still open.
-     - ``make check-lane-clock-final``, failing on builder-1 (listed in the README).
+       base's, and its mean read -6.07 ps. The match now keeps the root whose larger offset of the two is least,
+       counted from the first cell's input on both lanes (the pin's driver had biased the figures by 2.8 ps),
+       both lanes' roots are LVT so that the final lane has cells on either side, and a second match follows
+       the route. builder-2 reads -1.87 ps and +4.31 ps.
+     - ``make check-lane-clock-final`` on builder-2 and trial-3 (``runs/lane_clock_structure.rst``).
    * - CR-07
      - The tap balance has no defined target or stop; a stage can overshoot, the add-only rules ratchet the
        insertion, and a small branch buffer on 140 um worsens the slew.

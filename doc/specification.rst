@@ -448,13 +448,16 @@ pin, with the root buffer ``clk_root`` beside it, SLVT buffers from ``BUFx6f`` t
 register's leaf afterwards, each through a buffer of its own, the bank pairs' in the short rows at the top of
 their pin gaps, so that the memories are clocked ahead of the registers around them.
 
-The final lane's tree is built the same way. In its ECO stage, on the extracted wires, its root takes the size,
-or a delay stage ahead of it, that brings the mean arrival at its registers and the mean at its port registers
-both closest to the base lane's, both measured at the same point of the two lanes' ECO stages and without a
-driver on the pins. The final top's frozen balance rests on that match.
+Both lanes' roots are LVT ``BUFx24`` once the tree is built. The final lane's tree is built the same way, and
+in its ECO stage, on the extracted wires, its root takes the cell among the SLVT and LVT sizes (or a delay stage
+ahead of it) whose larger offset from the base lane's mean arrival and port-register arrival is least, both
+counted from the input of the first cell behind the pin at the same point of the two lanes' ECO stages, and
+again on the wires routed after that. The LVT roots give the final lane cells on both sides of the base's
+arrival: its port registers sit 6 to 8 ps later against its own mean than the base's, and the SLVT sizes alone
+moved the arrival in steps of about 4 ps. The final top's frozen balance rests on that match.
 
 The plan's lane budgets (200 ps from the pin, 30 ps of skew) are not met. The routed base lane reads about
-215 ps and 53 ps derated in the flat timing, and the lane alone the same skew, measured over every pair of its
+218 ps and 53 ps derated in the flat timing, and the lane alone the same skew, measured over every pair of its
 registers (memory clock pins are not counted) with the shared part's pessimism removed. Of the worst pair's 53 ps, about half is nominal spread and
 half the derates on the branches that the two registers do not share, since the builder's tree parts at its
 root. A designed trunk was tried to lengthen the shared part: a hub at the point with the least longest way to

@@ -219,7 +219,7 @@ What limits the trunk
   the lane at 258.5 ps and 49.9 ps and the top's latest register at 604.8 ps, skew 97.6 ps: over the 600 ps
   limit.
 
-After five structures, the builder's tree stays (builder-1, ``set clock_structure builder`` in
+After five structures, the builder's tree stays (builder-1 and builder-2, ``set clock_structure builder`` in
 ``flow/rfft_lane/setup.tcl``; ``trunk`` keeps the trunk's scripts in ``flow/rfft_lane/clock_trunk.tcl`` and
 ``tools/lane_clock_routing.tcl``). The lane budgets stay in ``signoff/pending`` with builder-1's figures.
 
@@ -279,11 +279,65 @@ lane pins 43 ps earlier than in closing-3 (276.9 against 319.8 ps), which takes 
 registers from 544.2 to 498.8 ps. The final revision's skew over all registers, 95.7 ps, leaves 4.3 ps to the
 requirement, against closing-3's 8.4 ps.
 
-builder-1's final lane misses the project's 5 ps on its mean arrival: its port registers sit 7.7 ps later
+builder-1's final lane missed the project's 5 ps on its mean arrival: its port registers sit 7.7 ps later
 against its own mean than the base's do (10.35 against 2.59 ps in the views), which leaves 1.2 ps either way
 for one root size to bring both within 5 ps; the ECO stage's match chose the root whose two offsets were
--3.5 ps and +4.2 ps, and the route after it moved the mean by 2.6 ps more. Hold buffers by interface were not
-counted.
+-3.5 ps and +4.2 ps, and the views read -6.07 ps and +1.69 ps. Hold buffers by interface were not counted.
+
+builder-2
+---------
+
+The 2.6 ps between the ECO's figures and the views' was not the route. The ECO stage reads the constraints
+with the driver on the pins and then again without it, and the second reading leaves the first's driver in
+place (``set_drive 0`` and ``set_input_transition 0`` do not remove it either): the figures taken from the pin
+then carry the driver's delay, which follows the root's input capacitance, 15.2 ps with the base's
+``BUFx24`` root and 18.0 ps with the final lane's ``BUFx12f``. The match now counts from the input of the first
+cell behind the pin. Its steps were still too coarse: the final lane's port registers sit 6 to 8 ps later
+against its own mean than the base's, and the SLVT root sizes moved the arrival in steps of 4 ps, all on one
+side of the middle. Both lanes' roots are now LVT ``BUFx24`` after the tree is built, and the final lane's root
+is chosen among SLVT and LVT sizes. Run builder-2: the main build folder at 5e6fa20, 6 threads (no sign-off ran
+on it yet).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - builder-1, base / final
+     - builder-2, base / final
+   * - Final lane against the base, mean / port registers (ps, 5)
+     - -6.07 / +1.69
+     - -1.87 / +4.31
+   * - Lane insertion from its pin (ps, 200)
+     - 215.3 / 214.4
+     - 218.1 / 222.6
+   * - Lane skew (ps, 30)
+     - 53.1 / 61.5
+     - 52.5 / 61.3
+   * - Lane pin spread (ps, 20)
+     - 24.4 / 25.2
+     - 23.7 / 23.8
+   * - Port pairs, worst (ps, 15) and pairs over
+     - 20.7 (325) / 27.2 (576)
+     - 22.6 (398) / 24.9 (822)
+   * - Insertion, all registers (ps, 600)
+     - 498.8 / 498.8
+     - 554.1 / 554.2
+   * - Skew, all registers (ps, 100)
+     - 89.8 / 95.7
+     - 93.1 / 94.5
+   * - Setup / hold WNS, flat (ps)
+     - +48.6 / +7.5, +59.5 / +7.4
+     - +23.4 / +7.2, +23.9 / +7.8
+   * - Lane hold buffers, clock power (mW), cells, base / final
+     - 831, 3.42, 26,840 / 845, 3.90, 28,585
+     - 809, 3.41, 26,948 / 870, 3.90, 28,571
+   * - Top cells (base / final), top hold buffers (base)
+     - 26,018 / not counted, 2,767
+     - 26,476 / 26,887, 2,882
+
+The lanes' trees are the same but for the root; the top's tree moved with the lanes' views (the lane pins at
+323.8 ps against 276.9 ps), which took the insertion over all registers from 498.8 to 554.1 ps. The final
+top's ECO adds 411 cells and resizes 215, and moves none (``make check-top-final-frozen``).
 
 Faults found on the way
 -----------------------
@@ -307,4 +361,6 @@ Faults found on the way
   base's figures from the same point of its ECO stage (``eco_arrival.txt``).
 
 Sign-off: one whole run on trunk-5's base lane (trial-1: ``SIGNOFF PASS rfft_lane: 29 passed``, not recorded),
-whose layout is not the one kept, and trial-2's four runs on builder-1 (README, Status).
+whose layout is not the one kept; trial-2's lane runs on builder-1 (``SIGNOFF PASS rfft_lane: 29 passed``,
+``SIGNOFF PASS rfft_lane_final: 30 passed``, not recorded; its top runs were stopped for trial-3); and trial-3 on
+builder-2 (README, Status).

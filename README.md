@@ -20,29 +20,33 @@ Status
 
 Release 1.0 (below) is the signed-off design. Work towards release 1.1 is open on `main`: the lane's clock
 tree as a designed structure, its south pins clear of the supply straps, both revisions laid out again, and
-`make signoff` split into steps that run side by side. Where it stands, from run trial-2 (a clean checkout of
-0f53bb0 with an empty build folder, `make -j3 signoff THREADS=6 SIGNOFF_THREADS=9`, without `--record`) and the
-records it names:
+`make signoff` split into steps that run side by side. Where it stands:
 
 - Lane clock: five trunk structures from the pin to ten register clusters brought the lane's skew to 42 to
   47 ps and its port pairs to about 21 ps, but left its insertion at 225 to 250 ps, and in one run put the
-  top's latest register at 604.8 ps, over the 600 ps limit. The builder's tree stays (`runs/lane_clock_structure.rst`,
-  which also reads where release 1.0's 221.5 ps and 52.0 ps come from and why the lane alone reads 27.8 ps
-  by the sign-off's measure and 52.0 ps by the flat timing's). The specification's Clocks section describes the
-  tree and the trunk's figures, and the plan change had a review of its own (`doc/design_review.rst`, Lane
-  clock plan, CR-01 to CR-12).
+  top's latest register at 604.8 ps, over the 600 ps limit. The builder's tree stays
+  (`runs/lane_clock_structure.rst`, which also reads where release 1.0's 221.5 ps and 52.0 ps come from, and
+  why the lane alone reads 27.8 ps by the sign-off's measure and 52.0 ps by the flat timing's). The
+  specification's Clocks section describes the tree and the trunk's figures, and the plan change had a review
+  of its own (`doc/design_review.rst`, Lane clock plan, CR-01 to CR-12).
 - Router markers: the lane's grid cuts one strap end clear of the south pin `cfg_wdata[2]`, with no pin moved
-  (outline and all 210 pins of both lane revisions equal release 1.0's base lane); 0 markers in both lane
-  revisions and no waiver left (`runs/lane_router_marker.rst`).
+  (outline and all 210 pins of both lane revisions equal release 1.0's base lane); 0 markers at all four levels
+  and no waiver left (`runs/lane_router_marker.rst`).
 - Faults of the flow found and mended: the scan reorder could leave a functional load, such as the reset
-  synchroniser's fanout, on a chain's new end; parasitics were read for the slow corner only in sessions with
-  both corners, which hid a 2.8 ps hold miss at FF in the top; the final lane's clock match compared unlike
-  estimates (`runs/lane_clock_structure.rst`).
-- trial-2's base lane: SIGNOFF PASS rfft_lane, 29 passed. Flat timing of the base: insertion 498.8 ps and skew
-  over all registers 89.8 ps (requirement met), lane insertion 215.3 ps, lane skew 53.1 ps, lane pins 24.4 ps,
-  port pairs 20.7 ps (325 over 15 ps): the plan's budgets still miss (`signoff/pending`).
-- Open: the final lane's clock arrival against the base's (FR-02's check) misses its 5 ps in trial-2
-  (-6.07 ps on the mean; +1.69 ps at the port registers, within it); the closing run and the release runs of 1.1 have not run.
+  synchroniser's fanout, on a chain's new end, and the scan shift check failed a good chain through a clock
+  inverter; parasitics were read for the slow corner only in sessions with both corners, which hid a 2.8 ps
+  hold miss at FF in the top; the final lane's clock match compared figures biased by the pin's driver
+  (`runs/lane_clock_structure.rst`).
+- Run builder-2 (the layouts of 5e6fa20, built at 6 threads): the final lane's clock arrival against the base's
+  -1.87 ps on the mean and +4.31 ps at the port registers (5 ps); flat timing insertion 554.1 / 554.2 ps and
+  skew over all registers 93.1 / 94.5 ps at base / final (requirement met); lane insertion 218.1 ps, lane skew
+  52.5 ps, lane pins 23.7 ps and port pairs 22.6 ps at the base: the plan's budgets still miss
+  (`signoff/pending`). Scan shift, reset, router markers and the final top's frozen check pass.
+- Sign-off on `main`: run trial-2 (0f53bb0, builder-1, whose lanes differ from builder-2's in the root cell and
+  the final lane's match) signed off both lanes, SIGNOFF PASS rfft_lane (29 passed) and rfft_lane_final (30
+  passed), not recorded; its top runs were stopped for trial-3, a clean checkout of 5e6fa20 with an empty build
+  folder (`make -j3 signoff THREADS=6 SIGNOFF_THREADS=10`, without `--record`), whose results stand below
+  (trial-3). The closing run and the release runs of 1.1 have not run.
 
 Closing-3: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit b94445c, with the build folder
 of the run before it (closing-2, cd8fd06), from which make redid every stage whose inputs had changed. Its
@@ -92,8 +96,6 @@ Open:
   are wider apart than its 24 nm and 40 nm. The cause is the south pins' strap keep-out, which sits half a
   strap east of the straps. Mended on `main` by cutting the strap's end, with no pin moved; the waiver is gone,
   and the mended layouts are not yet released (`runs/lane_router_marker.rst`).
-- On `main`: the final lane's clock arrival against the base's misses 5 ps (`signoff/pending`, row
-  lane_clock_final; trial-2 -6.07 ps on the mean, +1.69 ps at the port registers).
 
 Known limits of the sign-off evidence, from the reports of closing-3 (`runs/signoff/`) unless named:
 
