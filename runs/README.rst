@@ -501,3 +501,51 @@ over the core less the macros. Overflow, hold and DRC figures come with routing 
      - 26,940, 26,867, 28,631, 26,867
      - 51.59 lane, 54.68 final lane
      - ``lane_router_marker.rst``; FR-02 port arrival missed
+   * - rebuild-2
+     - f421fa6
+     - lane, top, final lane, final top
+     - final, flat timing
+     - +37.9 flat
+     - 0
+     - +5.3 flat
+     -
+     - 1, 0, 1, 0 (router)
+     - 27,253, 26,348, 28,642, 26,348
+     - 52.00 lane
+     - ``lane_clock_structure.rst``: closing-3's flat figures again, and the lanes' clock paths
+   * - trunk-1 to trunk-5
+     - working files between 6e9a643 and 0036a6f; 3d42535 with 3650083's ECO changes (trunk-5)
+     - lane, final lane; both tops for trunk-1, trunk-4 and trunk-5
+     - final, flat timing (trunk-1, -4, -5)
+     - +17.2 to +50.8 flat
+     - 0
+     - -3.1 to +23.8 flat
+     -
+     - 0 (router, trunk-5)
+     - 26,654 to 28,221 lane
+     -
+     - ``lane_clock_structure.rst``: the lane's trunk structures, none kept
+   * - builder-1 (trial-2)
+     - 0f53bb0
+     - lane, top, final lane, final top
+     - final, sign-off of both lanes, project checks
+     - +48.6, +59.5 flat
+     - 0
+     - +7.5, +7.4 flat (FF)
+     -
+     - 0, 0, 0, 0 (router)
+     - 26,840, 26,018, 28,585, not counted
+     - 51.54 lane, 54.74 final lane
+     - ``lane_clock_structure.rst``; FR-02 mean missed (-6.07 ps)
+   * - builder-2
+     - 5e6fa20
+     - lane, top, final lane, final top
+     - final, project checks
+     - +23.4, +23.9 flat
+     - 0
+     - +7.2, +7.8 flat (FF)
+     -
+     - 0, 0, 0, 0 (router)
+     - 26,948, 26,476, 28,571, 26,887
+     -
+     - ``lane_clock_structure.rst``; FR-02 met (-1.87, +4.31 ps)
