@@ -10,7 +10,8 @@ network-on-chip stream. The final revision adds time-domain interference excisio
 
 ![Routed top](doc/pictures/rfft_top_routed.png)
 
-The routed base top of closing-3 (commit b94445c): two columns of four lanes (217.08 x 101.52 um each)
+The routed base top of run builder-2 (commit 5e6fa20; `make pictures`), as closing-3's of release 1.0 but for
+its lanes' strap cut and clock match: two columns of four lanes (217.08 x 101.52 um each)
 in a 510.84 x 461.16 um die, the ingest strip on the west, the read merge in the wider east strip, the AHB-Lite
 slave and sequencer in the south strip, under the M8 and M9 supply mesh. The routed lane is in
 `doc/pictures/rfft_lane_routed.png`.
