@@ -46,8 +46,8 @@ tree as a designed structure, its south pins clear of the supply straps, both re
 - Sign-off on `main`: run trial-2 (0f53bb0, builder-1, whose lanes differ from builder-2's in the root cell and
   the final lane's match) signed off both lanes, SIGNOFF PASS rfft_lane (29 passed) and rfft_lane_final (30
   passed), not recorded; its top runs were stopped for trial-3, a clean checkout of 5e6fa20 with an empty build
-  folder (`make -j3 signoff THREADS=6 SIGNOFF_THREADS=10`, without `--record`). trial-3 laid out builder-2's
-  layouts again byte for byte in their flat figures, and signed off both lanes: SIGNOFF PASS rfft_lane (29
+  folder (`make -j3 signoff THREADS=6 SIGNOFF_THREADS=10`, without `--record`). trial-3 wrote builder-2's
+  four final DEF files byte for byte, and signed off both lanes: SIGNOFF PASS rfft_lane (29
   passed) and SIGNOFF PASS rfft_lane_final (30 passed), each with its record check against closing-3's record
   passed (excerpts in `runs/signoff/trial3.txt`). Its project checks: scan shift and reset, abstract pins, bump
   plan, router markers with no waiver, the final top's frozen check and FR-02's arrival pass; the flat timing
