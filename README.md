@@ -108,7 +108,7 @@ Known limits of the sign-off evidence, from the reports of closing-3 (`runs/sign
 - DRC: the command's deck runs on a sample of windows each run (489 of 2,444 at the top, 49 of 242 at the
   lane) and does not judge markers in the rules that the kit's own blocks break too; its routing check also
   takes sampled tiles. The router's own check covers each whole layout: 0 markers at both tops, 1 at each lane
-  (the waived marker above).
+  (the waived marker above); 0 at all four levels on `main` (trial-3).
 - LVS: the kit has no LVS deck; the command traces metal and vias to the cells' pins and extracts no devices,
   and at the top it traces the lanes to their pins only.
 - Memories: the memory models' timing views are typical only, so memory paths, memory power and IR drop are
@@ -151,11 +151,12 @@ Every revision and level is signed off. Open at the release: the plan's clock bu
 requirement (`signoff/pending`, row flat_timing), and the waived router marker in each lane revision (see
 Status).
 
-Since release 1.0, `main` adds checks and tests and no change to the design or its layouts: `make signoff` holds
-the router's markers of the four final databases to `checks/router_waivers.tsv`, the lane bench has two cases
-and the final top bench one against surviving mutants (`runs/lane_mutants.rst`, `runs/top_mutants.rst`). The fix of the lane's router marker was tried at the
-flow level in two ways; both clear the marker and both miss FR-02's port-register arrival, so it waits for the
-lanes' next clock work (`runs/lane_router_marker.rst`).
+Since release 1.0, `main` adds checks and tests (the router markers of the four final databases held to
+`checks/router_waivers.tsv`, lane and final top bench cases against surviving mutants, `runs/lane_mutants.rst`,
+`runs/top_mutants.rst`), and lays both revisions out again: the lane's strap end cut clear of its south pin,
+the scan reorder and the parasitics of two corners mended, the final lane's clock match redone, and
+`make signoff` split into steps (Status). The RTL, the benches and the locked limits do not change. These
+layouts are not released; `git checkout v1.0` and `make handoff handoff-final` build release 1.0's.
 
 Targets against results
 -----------------------
