@@ -266,6 +266,18 @@ proc scan_order_by_leaf {chains {in scan_in} {out scan_out}} {
     foreach item [lsort -real -decreasing -index 1 $arrivals] {
       lappend ordered {*}[dict get $leaves [lindex $item 0]]
     }
+    # A chain that ends on a synchroniser's first stage gives that stage scan_out as a second load, which the
+    # sign-off's crossings check fails (top chain 34, run trial-3): the latest other flop ends the chain.
+    if {[string match *first_stage* [[lindex $ordered end] getName]]} {
+      set index [expr {[llength $ordered] - 2}]
+      while {$index >= 0 && [string match *first_stage* [[lindex $ordered $index] getName]]} {
+        incr index -1
+      }
+      if {$index < 0} {
+        error "chain $chain holds only synchroniser first stages"
+      }
+      set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
+    }
     # back from scan_out through its buffers and inverters to the pin that the last flop drives
     set last_net [[[lindex $path end] findITerm QN] getNet]
     set port [$block findBTerm "$out\[$chain\]"]
