@@ -549,3 +549,27 @@ over the core less the macros. Overflow, hold and DRC figures come with routing 
      - 26,948, 26,476, 28,571, 26,887
      -
      - ``lane_clock_structure.rst``; FR-02 met (-1.87, +4.31 ps)
+   * - trial-3
+     - 5e6fa20
+     - lane, top, final lane, final top
+     - sign-off of both lanes and the base top, project checks; final top's run stopped
+     - +23.4, +23.9 flat
+     - 0
+     - +7.2, +7.8 flat (FF)
+     -
+     - 0, 0, 0, 0 (router)
+     - 26,948, 26,476, 28,571, 26,887
+     -
+     - README, Status: the lanes signed off, the base top failed crossings (chain 34's end)
+   * - builder-3
+     - 0e41a6f
+     - lane, top, final lane, final top
+     - final, project checks, ``--only crossings`` at both tops
+     - +22.3, +23.0 flat
+     - 0
+     - +5.0, +5.0 flat (FF)
+     -
+     - 0, 0, 0, 0 (router)
+     - 26,948, 26,448, 28,571, 26,676
+     -
+     - ``lane_clock_structure.rst``; crossings 7 of 7 at both tops

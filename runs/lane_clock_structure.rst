@@ -351,6 +351,10 @@ Faults found on the way
   its net. A first mend that moved the port to a copy of the way failed the scan shift check
   (``scan_out[0] is not fed from u_dc.complete_mean_i[15]``), since the netlist kept the port on the net of its
   name; the second passes (``check-gates-lane``, ``check-scan-top``: 4 of 4 and 35 of 35 chains).
+- Scan chain ends. The reorder puts the latest leaf's flops first and so chooses each chain's last flop; in
+  trial-3 the top's chain 34 ended on ``u_interrupt_sync.first_stage[0]``, which then fed ``scan_out[34]``
+  beside its second stage, and the sign-off's crossings check failed the base top. The latest other flop now
+  ends such a chain (builder-3, 0e41a6f: crossings 7 of 7 at both tops with ``--only crossings``).
 - Parasitics of two corners. The ECO stages and the routed stages' reports read the SPEF once in a session with
   SS and FF; the fast corner then had none, and the top's ECO read hold at FF as met where the flat timing, a
   corner at a time, read -2.8 ps between two read merge registers. The SPEF is now read for each corner, and

@@ -51,8 +51,22 @@ tree as a designed structure, its south pins clear of the supply straps, both re
   passed) and SIGNOFF PASS rfft_lane_final (30 passed), each with its record check against closing-3's record
   passed (excerpts in `runs/signoff/trial3.txt`). Its project checks: scan shift and reset, abstract pins, bump
   plan, router markers with no waiver, the final top's frozen check and FR-02's arrival pass; the flat timing
-  fails on the 14 budget misses at each revision, as in closing-3. Its top runs were still running at the time
-  of this commit. The closing run and the release runs of 1.1 have not run.
+  fails on the 14 budget misses at each revision, as in closing-3. Its base top failed one check: SIGNOFF FAIL
+  rfft_top, 29 passed, failed crossings (6 of 7), since the scan reorder had ended chain 34 on a synchroniser's
+  first stage (`u_interrupt_sync.first_stage[0]`, whose second load was then `scan_out[34]`). Its final top's
+  run, on the same chain, was stopped.
+- Builder-3 (0e41a6f): the reorder never ends a chain on a synchroniser's first stage. The lanes' layouts are
+  builder-2's byte for byte, and the rebuilt tops pass the crossings check (`signoff run --only crossings`,
+  7 of 7 at both revisions), scan shift (35 of 35 chains), reset, router markers and the final top's frozen
+  check (0 cells moved, 138 resized, 228 added). Flat timing, base / final: setup +22.3 / +23.0 ps, hold at FF
+  +5.0 / +5.0 ps, insertion 553.8 / 553.8 ps, skew over all registers 92.3 / 93.7 ps; lane insertion 218.1 ps,
+  lane skew 52.5 ps, lane pins 26.1 ps and port pairs 23.2 ps at the base. A whole sign-off of builder-3's
+  base top (run b3-top) was running at this commit.
+- `make signoff` from an empty build folder: trial-3's layouts and checks ended within 16 minutes, while the lane
+  runs went on (808 s and 605 s), and its base top's run took 2,897 s, on 15 cores (`-j3`, 6 layout threads,
+  10 sign-off threads). With the final top's run of about the same length, the whole target takes about two
+  hours. Whether `SIGNOFF_THREADS` changes any figure was not compared. The closing run and the release runs
+  of 1.1 have not run.
 
 Closing-3: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit b94445c, with the build folder
 of the run before it (closing-2, cd8fd06), from which make redid every stage whose inputs had changed. Its
