@@ -60,8 +60,12 @@ tree as a designed structure, its south pins clear of the supply straps, both re
   7 of 7 at both revisions), scan shift (35 of 35 chains), reset, router markers and the final top's frozen
   check (0 cells moved, 138 resized, 228 added). Flat timing, base / final: setup +22.3 / +23.0 ps, hold at FF
   +5.0 / +5.0 ps, insertion 553.8 / 553.8 ps, skew over all registers 92.3 / 93.7 ps; lane insertion 218.1 ps,
-  lane skew 52.5 ps, lane pins 26.1 ps and port pairs 23.2 ps at the base. A whole sign-off of builder-3's
-  base top (run b3-top) was running at this commit.
+  lane skew 52.5 ps, lane pins 26.1 ps and port pairs 23.2 ps at the base. Run b3-top, the base top's
+  sign-off alone in a build folder that held no lane run: SIGNOFF FAIL rfft_top, 28 passed, crossings among
+  them; failed levels (no run of the lane's own had judged that build's lane GDS, which `make signoff` runs
+  first) and record against closing-3's figures (setup slack 24.9 ps against 45.5 ps, 20 ps allowed; power
+  8.9 mW against 538.1 mW, not read further). Excerpts in `runs/signoff/trial3.txt`. The base top's setup slack
+  is thinner than release 1.0's, and the next closing run writes a new record.
 - `make signoff` from an empty build folder: trial-3's layouts and checks ended within 16 minutes, while the lane
   runs went on (808 s and 605 s), and its base top's run took 2,897 s, on 15 cores (`-j3`, 6 layout threads,
   10 sign-off threads). With the final top's run of about the same length, the whole target takes about two
