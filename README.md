@@ -64,7 +64,7 @@ tree as a designed structure, its south pins clear of the supply straps, both re
   sign-off alone in a build folder that held no lane run: SIGNOFF FAIL rfft_top, 28 passed, crossings among
   them; failed levels (no run of the lane's own had judged that build's lane GDS, which `make signoff` runs
   first) and record against closing-3's figures (setup slack 24.9 ps against 45.5 ps, 20 ps allowed; power
-  8.9 mW against 538.1 mW, not read further). Excerpts in `runs/signoff/trial3.txt`. The base top's setup slack
+  8.9 mW against 538.1 mW, the lanes counted by their Liberty alone, as the run's note says, with no lane run there). Excerpts in `runs/signoff/trial3.txt`. The base top's setup slack
   is thinner than release 1.0's, and the next closing run writes a new record.
 - `make signoff` from an empty build folder: trial-3's layouts and checks ended within 16 minutes, while the lane
   runs went on (808 s and 605 s), and its base top's run took 2,897 s, on 15 cores (`-j3`, 6 layout threads,
