@@ -261,6 +261,9 @@ in reset in every cycle in which it samples ``rst_n`` low.
      -
      - Scan. ``scan_out`` is zero in the RTL.
 
+An access completes only while the lane is out of reset, and its ``cfg_done`` leaves the lane even when the lane's
+reset begins after it completed; ``cfg_done`` and ``cfg_rdata`` are zero from the fourth edge at which the lane
+samples ``rst_n`` low.
 The top starts a new configuration access only after the previous one has returned ``cfg_done``. On the request
 and response ports the receiver keeps room for every transfer sent during the credit round trip: once the sender
 sees the credit low in its register, at most three more transfers arrive after the receiver lowered it. The

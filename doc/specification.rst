@@ -258,6 +258,12 @@ Lane registers
 table through the window unit, and runs debug reads through the bank arbiter. ``LANE_VERSION`` is 1 in the base
 revision.
 
+The lane performs an access only out of reset: a register is read or written, a window table word written and a
+debug word stored only at an edge after a cycle in which the lane is out of reset. The completion of an access
+performed is then reported whatever follows: the window unit's completion register and the lane's ``cfg_done``
+and ``cfg_rdata`` output registers have no reset, so they pass on a completion that the lane's reset overtakes,
+and they are zero from the fourth edge at which the lane samples ``rst_n`` low.
+
 Top
 ---
 
@@ -314,6 +320,12 @@ document Protocol models) check them:
 - The core side answers every request that its synchronizer shows. Out of reset it performs the access and
   answers OKAY. In reset it answers ERROR and does not perform the access. Its acknowledge and answer registers
   and the synchronizers are not cleared by ``rst_n``.
+- A lane access that the configuration block has sent when its reset begins is answered by the lane. The lane
+  enters reset one edge after the top's registers, and an access that it performed before then reaches the
+  configuration block's ``cfg_done`` register at most three edges after the block's reset began; the block
+  answers OKAY on it. The block's lane-access state is cleared five edges after its reset began, not at once,
+  and an access still waiting then was dropped by the lane and is answered ERROR. The block starts no access
+  until ``rst_n`` has been high for five edges, so a new access never meets that clearing.
 - Once the fabric side has raised a request, only the core's answer ends it. The fabric's view of the core
   reset turns away only a transfer that has not raised a request yet, with ERROR.
 - The core side stays in reset until its synchronized request reads zero, so an abandoned access is never

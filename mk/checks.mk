@@ -11,8 +11,12 @@ TOP_CONTROL := noc_req_ready,noc_rsp_valid,ahb_hreadyout,ahb_hresp,irq_tile,irq_
 
 SCAN_LANE = python3 checks/scan_shift.py --simulate $(SIMULATE) --top rfft_lane --count 4 \
 	--clocks clk --resets rst_n --models $(MACRO_MODELS)
+# At power-up the top holds the lanes' rst_n low for at least six edges (rst_n stays low until hresetn has been low
+# at three edges of hclk), and the configuration answer carries a completion through the first three edges of a
+# lane reset, so the lane starts from all-X with a reset of three edges.
 RESET_LANE = python3 checks/reset_states.py --simulate $(SIMULATE) --top rfft_lane --models $(MACRO_MODELS) \
-	--clocks clk:1.0 --resets rst_n:clk --control $(LANE_CONTROL) --inputs "dma_rsp_ready=1'b1" --settle 1
+	--clocks clk:1.0 --resets rst_n:clk --reset-cycles 3 --control $(LANE_CONTROL) --inputs "dma_rsp_ready=1'b1" \
+	--settle 1
 
 .PHONY: check-scan-lane check-scan-lane-selftest check-reset-lane check-reset-lane-selftest
 .PHONY: check-scan-top check-reset-top check-gates-lane

@@ -307,8 +307,6 @@ module rfft_lane
       dma_rsp_data <= 64'd0;
       dma_rsp_last <= 1'b0;
       dma_rsp_error <= 1'b0;
-      cfg_done <= 1'b0;
-      cfg_rdata <= 32'd0;
       seq_tile_done <= 1'b0;
       seq_error <= 1'b0;
     end else begin
@@ -317,11 +315,16 @@ module rfft_lane
       dma_rsp_data <= response_valid ? response_data : 64'd0;
       dma_rsp_last <= response_valid & response_last;
       dma_rsp_error <= response_valid & response_error;
-      cfg_done <= config_done;
-      cfg_rdata <= config_read_data;
       seq_tile_done <= tile_done;
       seq_error <= error_event;
     end
+  end
+
+  // The configuration answer is kept out of the reset: an access that the lane performed before its reset
+  // began still reports its completion, which the top waits for.
+  always_ff @(posedge clk) begin
+    cfg_done <= config_done;
+    cfg_rdata <= config_read_data;
   end
 
   // chains are stitched after placement

@@ -95,7 +95,8 @@ module rfft_lane_regs
 
   assign error_write = access_valid & access_write & select_error;
   assign debug_write = access_valid & access_write & select_debug_address;
-  assign register_access = access_valid & ~select_window & ~debug_write;
+  // a register access takes effect only with the lane out of reset, and completes only then
+  assign register_access = access_valid & rst_n & ~select_window & ~debug_write;
 
   // error status and counters, an event wins over a clear
   logic [2:0]  error_status;
@@ -207,7 +208,7 @@ module rfft_lane_regs
         cfg_rdata = {8'd0, table_read_data};
       end
     end
-    if (debug_valid) begin
+    if (debug_valid & rst_n) begin
       cfg_done = 1'b1;
     end
   end

@@ -52,7 +52,21 @@ module rfft_regs (
   logic start_top;
   logic start_lane;
 
-  assign start = (state == IDLE) & access_request & ~access_acknowledge & fabric_out_of_reset & ~stale;
+  // the registers' reset of the last DRAIN_EDGES edges, which a lane access waits out
+  localparam int DRAIN_EDGES = 5;
+
+  logic [DRAIN_EDGES-1:0] reset_history;
+  logic                   drained;
+  logic                   out_of_reset;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[DRAIN_EDGES-2:0], rst_n};
+  end
+
+  assign drained = ~reset_history[DRAIN_EDGES-1];
+  assign out_of_reset = rst_n & (&reset_history);
+
+  assign start = (state == IDLE) & out_of_reset & access_request & ~access_acknowledge & fabric_out_of_reset & ~stale;
   assign start_top = start & ~lane_access;
   assign start_lane = start & lane_access;
 
@@ -72,34 +86,31 @@ module rfft_regs (
   logic [31:0]  lane_read_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done_pin <= 8'd0;
-    end else begin
-      done_pin <= cfg_done;
-    end
+    done_pin <= cfg_done;
   end
 
   assign lane_done = done_pin[lane_select];
   assign lane_read_data = read_data_pin[32*lane_select +: 32];
 
   // lane access
+  // A lane access outlives the registers' reset: the lane reports an access that it performed before its own
+  // reset, which follows this one by an edge, at most four edges after the registers' reset began. An access
+  // still waiting DRAIN_EDGES edges after that was dropped by the lane's reset.
   logic abandoned;
   logic lane_finish;
 
   assign lane_finish = (state == LANE_WAIT) & lane_done & ~abandoned & access_request & fabric_out_of_reset;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (drained) begin
       state <= IDLE;
       abandoned <= 1'b0;
-      lane_select <= 3'd0;
     end else begin
       case (state)
         IDLE: begin
           if (start_lane) begin
             state <= LANE_WAIT;
             abandoned <= 1'b0;
-            lane_select <= lane_index;
           end
         end
 
@@ -115,18 +126,25 @@ module rfft_regs (
     end
   end
 
-  // acknowledge, kept through the core reset, so that a request seen while the registers are in
-  // reset is answered at once as failed and the fabric never decides the outcome on its own
+  always_ff @(posedge clk) begin
+    if (start_lane) begin
+      lane_select <= lane_index;
+    end
+  end
+
+  // acknowledge, kept through the core reset: a request seen while the registers are in reset is answered
+  // as failed, a lane access once the lane has answered it or dropped it, and the fabric never decides the
+  // outcome on its own
   always_ff @(posedge clk) begin
     if (!access_request) begin
       access_acknowledge <= 1'b0;
     end else if (!access_acknowledge) begin
-      if (!rst_n) begin
-        access_acknowledge <= 1'b1;
-        access_failed <= 1'b1;
-      end else if (start_top || lane_finish) begin
+      if (start_top || lane_finish) begin
         access_acknowledge <= 1'b1;
         access_failed <= 1'b0;
+      end else if (!rst_n && state == IDLE) begin
+        access_acknowledge <= 1'b1;
+        access_failed <= 1'b1;
       end
     end
   end

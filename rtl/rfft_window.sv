@@ -81,10 +81,11 @@ module rfft_window
 
   logic [27:0] table_word;
 
+  // no write at the edge that resets the lane, so a write lands exactly when its completion is reported
   rfft_sram_64x28 u_table (
     .clk        (clk),
     .enable     (stream_read | pending),
-    .write      (access_issue & pending_write),
+    .write      (access_issue & pending_write & rst_n),
     .address    (stream_read ? coefficient_index[6:1] : pending_address),
     .write_data ({4'b0000, pending_data}),
     .read_data  (table_word)
@@ -98,12 +99,15 @@ module rfft_window
     if (!rst_n) begin
       access_valid <= 1'b0;
       access_write <= 1'b0;
-      table_done <= 1'b0;
     end else begin
       access_valid <= access_issue;
       access_write <= pending_write;
-      table_done <= access_valid;
     end
+  end
+
+  // an access performed before the lane's reset still reports its completion
+  always_ff @(posedge clk) begin
+    table_done <= access_valid;
   end
 
   rfft_clock_gate u_result_gate (
@@ -114,10 +118,10 @@ module rfft_window
   );
 
   always_ff @(posedge result_clock) begin
-    if (!rst_n || access_write)
-      table_read_data <= 24'd0;
-    else
+    if (access_valid && !access_write)
       table_read_data <= table_word[23:0];
+    else
+      table_read_data <= 24'd0;
   end
 
   // stream pipeline: table read, coefficient select, product, rounding

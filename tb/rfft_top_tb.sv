@@ -1037,6 +1037,122 @@ module rfft_top_tb;
     fail($sformatf("write of 0x%04h still refused after the core reset", address));
   endtask
 
+  // A window write that waits for the core when rst_n falls ends with OKAY and leaves the new word, or with
+  // ERROR and leaves the old one. rst_n falls 0 to 39 ns after the address phase and stays low for three clk
+  // cycles, with the address phase taken at either phase of hclk against clk. Like every bench input, rst_n
+  // changes just after a rising clk edge, so a fall due in the low half of clk waits for the next edge. Lane,
+  // entry and word vary with the offset.
+  localparam int WRITE_SWEEP_OFFSETS = 40;
+
+  task automatic write_reset_sweep();
+    logic [15:0] address;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] value;
+    logic [31:0] unused;
+    int lane;
+    int entry;
+    int status;
+    bit phase_seen;
+    string outcomes;
+    string missed;
+    string response;
+    int okay_new;
+    int error_old;
+    int error_new;
+    int okay_old;
+    int other;
+    longint deadline;
+
+    u_ahb.lock();
+    for (int phase = 0; phase < 2; phase++) begin
+      outcomes = "";
+      missed = "";
+      okay_new = 0;
+      error_old = 0;
+      error_new = 0;
+      okay_old = 0;
+      other = 0;
+      for (int offset = 0; offset < WRITE_SWEEP_OFFSETS; offset++) begin
+        lane = (offset + 6) % 8;
+        entry = (35 + 13 * (offset - 9) + 64 * WRITE_SWEEP_OFFSETS) % 64;
+        address = lane_register(lane, WINDOW + entry);
+        old_word = {8'h00, window_base[entry]};
+        new_word = 32'h00b6_71d3 + 32'((offset - 9) * 'h01_0203 + phase * 'h40_0000);
+        new_word[31:24] = 8'h00;
+        if (new_word == old_word)
+          new_word[0] = ~new_word[0];
+
+        u_ahb.write(address, old_word, status);
+        if (status != OKAY)
+          fail($sformatf("write sweep: setting lane %0d WINDOW[%0d] before the trial: response %0d", lane, entry,
+                         status));
+
+        // the address phase is taken two hclk edges after this one, at the same phase against clk
+        @(posedge hclk);
+        while (clk !== (phase == 0))
+          @(posedge hclk);
+        fork
+          u_ahb.access(1, address, new_word, 3'd2, unused, status);
+          begin
+            @(u_ahb.accepted);
+            phase_seen = (clk === (phase == 0));
+            #(offset);
+            if (clk !== 1'b1) begin
+              @(posedge clk);
+              #(DRIVE_DELAY);
+            end
+            rst_n <= 0;
+            core_reset_fall = cycle;
+            core_reset_rise = cycle + 1000000;
+            core_reset_state = 1;
+            #(3 * period_ns);
+            rst_n <= 1;
+            core_reset_rise = cycle;
+          end
+        join
+        if (!phase_seen)
+          fail($sformatf("bench: write sweep address phase not at hclk phase %0d", phase));
+
+        deadline = cycle + 3000;
+        while (core_reset_state != 0 && cycle < deadline)
+          @(negedge clk);
+        retry_read(address, value);
+
+        // outcome letters: O okay with the new word, E error with the old word, X error with the new word,
+        // L okay with the old word
+        if (status == OKAY && value === new_word) begin
+          okay_new++;
+          outcomes = {outcomes, "O"};
+        end else if (status == ERROR && value === old_word) begin
+          error_old++;
+          outcomes = {outcomes, "E"};
+        end else begin
+          if (status == ERROR && value === new_word) begin
+            error_new++;
+            outcomes = {outcomes, "X"};
+          end else if (status == OKAY && value === old_word) begin
+            okay_old++;
+            outcomes = {outcomes, "L"};
+          end else begin
+            other++;
+            outcomes = {outcomes, "?"};
+          end
+          missed = {missed, $sformatf(" %0d", offset)};
+          response = (status == OKAY) ? "OKAY" : "ERROR";
+          if (status != OKAY && status != ERROR)
+            response = "without a response";
+          fail($sformatf("write sweep: rst_n %0d ns after the address phase (hclk phase %0d) of a write of 0x%08h to lane %0d WINDOW[%0d]: the write ended %s and the entry reads 0x%08h, old word 0x%08h",
+                         offset, phase, new_word, lane, entry, response, value, old_word));
+        end
+      end
+      $display("write sweep, hclk phase %0d, offsets 0 to %0d ns: %s", phase, WRITE_SWEEP_OFFSETS - 1, outcomes);
+      $display("write sweep, hclk phase %0d: %0d OKAY with the new word, %0d ERROR with the old word, %0d ERROR with the new word, %0d OKAY with the old word, %0d other; failing offsets:%s",
+               phase, okay_new, error_old, error_new, okay_old, other, (missed == "") ? " none" : missed);
+    end
+    u_ahb.unlock();
+  endtask
+
   task automatic core_reset_round(int round, int offset);
     logic [31:0] value;
     logic [31:0] old_word;
@@ -1159,6 +1275,7 @@ module rfft_top_tb;
     int status;
 
     bring_up();
+    write_reset_sweep();
     register_write(IRQ_ENABLE, 32'h3);
     traffic_lanes = 8'b1100_1001;
     program_windows(traffic_lanes);
