@@ -337,7 +337,8 @@ arrives at the writer, whichever is first. At close a filling tile becomes held 
 the period closed on its slot-7 chirp carrying ``ing_frame_end`` and received all 32 chirps (eight frames of four
 channels) without a framing error. A period closed by a later period's chirp is always dropped, because a framing
 error on a stray sample may have ended it. Otherwise it becomes
-free again and is counted as dropped. A dropped period never raises ``seq_tile_done``.
+free again and is counted as dropped. A dropped period never raises ``seq_tile_done``. Periods that no chirp
+reaches at the writer close with the first chirp of a later period, each counted as dropped.
 
 A DMA request names a tile, channel and bin, and reads the Doppler vector of that bin: eight samples, chirp n in
 bits ``[32n+31:32n]``. A request to a held tile returns the vector. A request to a tile that is not held returns

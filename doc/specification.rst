@@ -86,8 +86,9 @@ the unit sums I and Q in 24-bit accumulators. When the 256th sample is written t
 
     mean = (sum + 128) >>> 8
 
-where ``>>>`` is an arithmetic shift, which rounds half up. The chirp, its channel, frame count and a flag for
-"period bad so far" then wait for the read side.
+where ``>>>`` is an arithmetic shift, which rounds half up. The chirp, its channel, frame count, a flag for
+"period bad so far" and the number of periods that ended with no chirp since the previous chirp (16 bits,
+saturating) then wait for the read side.
 
 The read side reads a waiting chirp in 256 consecutive cycles and sends
 
@@ -222,7 +223,10 @@ For tile t, channel c, chirp slot n and group b, the word lies at address ``{t, 
 address, so one cycle of reads from all eight banks gives a Doppler vector.
 
 The writer discards the output of a flush frame and of every chirp of a dropped period, and applies the tile
-ownership rules of the interface document. It never stalls.
+ownership rules of the interface document. It never stalls. A chirp that comes after periods with no chirp of
+their own opens a new period even where the 8-bit period numbers match, and closes those periods with the open
+one: ``DROPPED_TILES`` adds their number, saturating, in the same cycle, so every period is counted however many
+pass without a chirp.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~

@@ -57,7 +57,7 @@ diff -ruN a/rtl/rfft_dc_remove.sv b/rtl/rfft_dc_remove.sv
  
    logic       start_sample;
    logic       next_sample;
-@@ -81,6 +87,8 @@
+@@ -83,6 +89,8 @@
        chirp_crossed <= 1'b0;
        write_count <= 8'd0;
        chirp_chan <= 2'd0;
@@ -66,7 +66,7 @@ diff -ruN a/rtl/rfft_dc_remove.sv b/rtl/rfft_dc_remove.sv
        frame_channels <= 4'b0000;
        period_bad <= 1'b0;
        write_buffer <= 1'b0;
-@@ -97,6 +105,8 @@
+@@ -101,6 +109,8 @@
          chirp_open <= 1'b1;
          write_count <= 8'd1;
          chirp_chan <= ing_chan;
@@ -75,7 +75,7 @@ diff -ruN a/rtl/rfft_dc_remove.sv b/rtl/rfft_dc_remove.sv
        end else if (next_sample) begin
          chirp_open <= !chirp_complete;
          write_count <= write_count + 8'd1;
-@@ -121,15 +131,35 @@
+@@ -136,15 +146,35 @@
      end
    end
  
@@ -114,15 +114,15 @@ diff -ruN a/rtl/rfft_dc_remove.sv b/rtl/rfft_dc_remove.sv
  
    always_ff @(posedge clk) begin
      if (write_sample) begin
-@@ -145,6 +175,7 @@
+@@ -160,6 +190,7 @@
    logic [15:0] complete_mean_i;
    logic [15:0] complete_mean_q;
    frame_meta_t complete_hold;
 +  logic [2:0]  complete_guard;
  
+   assign complete_meta.skipped = skipped_periods;
    assign complete_meta.flush = 1'b0;
-   assign complete_meta.chan = chirp_chan;
-@@ -164,6 +195,7 @@
+@@ -180,6 +211,7 @@
      complete_mean_i <= sum_i_next[23:8];
      complete_mean_q <= sum_q_next[23:8];
      complete_hold <= complete_meta;
@@ -130,7 +130,7 @@ diff -ruN a/rtl/rfft_dc_remove.sv b/rtl/rfft_dc_remove.sv
    end
  
    // read-out and flush scheduling
-@@ -223,7 +255,7 @@
+@@ -239,7 +271,7 @@
      .enable     (buffer_read[0] | buffer_write[0]),
      .write      (buffer_write[0]),
      .address    (buffer_write[0] ? write_address : read_count),
@@ -139,7 +139,7 @@ diff -ruN a/rtl/rfft_dc_remove.sv b/rtl/rfft_dc_remove.sv
      .read_data  (buffer_data[0])
    );
  
-@@ -232,7 +264,7 @@
+@@ -248,7 +280,7 @@
      .enable     (buffer_read[1] | buffer_write[1]),
      .write      (buffer_write[1]),
      .address    (buffer_write[1] ? write_address : read_count),
@@ -148,7 +148,7 @@ diff -ruN a/rtl/rfft_dc_remove.sv b/rtl/rfft_dc_remove.sv
      .read_data  (buffer_data[1])
    );
  
-@@ -261,6 +293,7 @@
+@@ -277,6 +309,7 @@
    logic        sample_first;
    logic        sample_flush;
    logic [31:0] sample_data;
@@ -156,7 +156,7 @@ diff -ruN a/rtl/rfft_dc_remove.sv b/rtl/rfft_dc_remove.sv
    logic        mean_clock;
    logic [15:0] mean_i;
    logic [15:0] mean_q;
-@@ -271,14 +304,18 @@
+@@ -287,14 +320,18 @@
        sample_first <= 1'b0;
        sample_flush <= 1'b0;
        sample_data <= 32'd0;
@@ -177,7 +177,7 @@ diff -ruN a/rtl/rfft_dc_remove.sv b/rtl/rfft_dc_remove.sv
      end
    end
  
-@@ -310,10 +347,12 @@
+@@ -326,10 +363,12 @@
        out_valid <= 1'b0;
        out_first <= 1'b0;
        out_data <= 32'd0;
@@ -190,7 +190,7 @@ diff -ruN a/rtl/rfft_dc_remove.sv b/rtl/rfft_dc_remove.sv
      end
    end
  
-@@ -327,12 +366,16 @@
+@@ -343,12 +382,16 @@
    );
  
    always_ff @(posedge meta_clock) begin
@@ -432,7 +432,7 @@ diff -ruN a/rtl/rfft_lane.sv b/rtl/rfft_lane.sv
      .out_valid(window_valid),
      .out_first(window_first),
      .out_data(window_data),
-@@ -296,6 +328,10 @@
+@@ -299,6 +331,10 @@
      .tile_filling(tile_filling),
      .period_dropped(period_dropped),
      .frame_count(frame_count),
@@ -453,12 +453,12 @@ diff -ruN a/rtl/rfft_lane_pkg.sv b/rtl/rfft_lane_pkg.sv
 -  localparam logic [31:0] LANE_VERSION = 32'd1;
 +  localparam logic [31:0] LANE_VERSION = 32'd2;
  
-   // frame description, carried beside the sample stream and valid with its first sample
-   typedef struct packed {
+   // frame description, carried beside the sample stream and valid with its first sample; skipped counts the
+   // periods, saturating, that ended with no chirp between the previous chirp's period and this one
 diff -ruN a/rtl/rfft_lane_regs.sv b/rtl/rfft_lane_regs.sv
 --- a/rtl/rfft_lane_regs.sv
 +++ b/rtl/rfft_lane_regs.sv
-@@ -34,6 +34,11 @@
+@@ -35,6 +35,11 @@
    input  logic                  period_dropped,
    input  logic [15:0]           frame_count,
  
@@ -470,7 +470,7 @@ diff -ruN a/rtl/rfft_lane_regs.sv b/rtl/rfft_lane_regs.sv
    output logic                  seq_error
  );
  
-@@ -44,6 +49,9 @@
+@@ -45,6 +50,9 @@
    localparam logic [9:0] ADDRESS_FRAMING_ERRORS = 10'h004;
    localparam logic [9:0] ADDRESS_DMA_ERRORS = 10'h005;
    localparam logic [9:0] ADDRESS_DEBUG_ADDR = 10'h008;
@@ -480,7 +480,7 @@ diff -ruN a/rtl/rfft_lane_regs.sv b/rtl/rfft_lane_regs.sv
    localparam logic [7:0] ADDRESS_DEBUG_DATA = 8'h03;
    localparam logic [3:0] ADDRESS_WINDOW = 4'h4;
  
-@@ -60,6 +68,9 @@
+@@ -61,6 +69,9 @@
    logic        select_dma;
    logic        select_debug_address;
    logic [3:0]  select_debug_data;
@@ -490,7 +490,7 @@ diff -ruN a/rtl/rfft_lane_regs.sv b/rtl/rfft_lane_regs.sv
    logic        select_window;
  
    always_ff @(posedge clk) begin
-@@ -85,6 +96,11 @@
+@@ -86,6 +97,11 @@
        for (int i = 0; i < 4; i++) begin
          select_debug_data[i] <= cfg_addr == {ADDRESS_DEBUG_DATA, 2'(i)};
        end
@@ -502,7 +502,7 @@ diff -ruN a/rtl/rfft_lane_regs.sv b/rtl/rfft_lane_regs.sv
        select_window <= cfg_addr[9:6] == ADDRESS_WINDOW;
      end
    end
-@@ -128,6 +144,46 @@
+@@ -133,6 +149,46 @@
  
    assign seq_error = |error_events;
  
@@ -549,7 +549,7 @@ diff -ruN a/rtl/rfft_lane_regs.sv b/rtl/rfft_lane_regs.sv
    // window table through the window unit's table port
    assign table_valid = access_valid & select_window;
    assign table_write = access_write;
-@@ -186,8 +242,11 @@
+@@ -191,8 +247,11 @@
      register_data |= {32{select_framing}} & {16'd0, framing_errors};
      register_data |= {32{select_dma}} & {16'd0, dma_errors};
      register_data |= {32{select_debug_address}} & {21'd0, debug_location};

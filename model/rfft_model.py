@@ -435,6 +435,7 @@ class LaneModel:
         self.tile_done = 0
         self.error_events = 0
         self.period = None
+        self.last_period = None
         self.period_dropped = False
         self.period_chirps = 0
         self.excise_threshold = THRESHOLD_RESET
@@ -504,6 +505,7 @@ class LaneModel:
     def write(self, period, slot, chan, bins, closes):
         if period != self.period:
             self.close_period()
+            self.skip_periods(period)
             self.open_period(period)
 
         if not self.period_dropped:
@@ -513,9 +515,17 @@ class LaneModel:
         if closes:
             self.close_period()
 
+    def skip_periods(self, period):
+        """Periods that ended with no chirp close with this chirp, each counted as dropped."""
+        skipped = period - (0 if self.last_period is None else self.last_period + 1)
+        if skipped > 0:
+            self.dropped_tiles = min(self.dropped_tiles + skipped, COUNTER_MAX)
+            self.raise_error(DROPPED)
+
     def open_period(self, period):
         tile = period % 2
         self.period = period
+        self.last_period = period
         self.period_chirps = 0
         self.period_dropped = self.tiles[tile] == HELD
         if not self.period_dropped:

@@ -406,6 +406,37 @@ def test_sample_framing_error_marks_the_period_bad():
     assert lane.tiles == [model.FREE, model.HELD] and lane.tile_done == 1
 
 
+def send_empty_periods(lane, count):
+    # frame ends on stray samples, no chirp
+    for _ in range(count * model.SLOTS):
+        lane.framing_error()
+        lane.end_frame()
+
+
+def test_period_without_a_chirp_counts_as_dropped():
+    lane = model.LaneModel()
+    send_period(lane)
+    lane.serve(0, 0, 0, last=True)
+    send_empty_periods(lane, 1)
+    assert lane.dropped_tiles == 0
+    lane.receive_chirp(*period_chirps()[0])
+    assert lane.dropped_tiles == 1 and lane.error_status & model.DROPPED
+    for chirp in period_chirps()[1:]:
+        lane.receive_chirp(*chirp)
+    assert lane.tile_done == 2 and lane.dropped_tiles == 1
+
+
+def test_empty_first_period_and_many_empty_periods_each_count():
+    lane = model.LaneModel()
+    send_empty_periods(lane, 1)
+    send_period(lane)
+    assert lane.dropped_tiles == 1 and lane.tile_done == 1
+    lane.reset()
+    send_empty_periods(lane, 8567)
+    send_period(lane)
+    assert lane.dropped_tiles == 8567 and lane.tile_done == 1
+
+
 def test_reset_frees_tiles_and_keeps_banks():
     lane = model.LaneModel()
     send_period(lane)

@@ -22,7 +22,8 @@ module rfft_ct_writer
   output logic [1:0]   tile_filling,
   output logic         period_dropped,
   output logic         tile_done,
-  output logic         dropped_event
+  output logic         dropped_event,
+  output logic [15:0]  skipped_periods
 );
 
   localparam int CHIRPS_PER_PERIOD = 32;
@@ -159,7 +160,8 @@ module rfft_ct_writer
       close_on_chirp = frame.close;
     end
 
-    new_period = frame_start & (~period_known | (frame.period != period));
+    // A chirp after periods without a chirp opens a new period even where the 8-bit numbers match.
+    new_period = frame_start & (~period_known | (frame.period != period) | (frame.skipped != 16'd0));
     if (new_period & period_open) begin
       close = 1'b1;
     end
@@ -221,6 +223,7 @@ module rfft_ct_writer
       filling <= 2'b00;
       tile_done <= 1'b0;
       dropped_event <= 1'b0;
+      skipped_periods <= 16'd0;
     end else begin
       frame_member <= frame_member_next;
       frame_write <= frame_write_next;
@@ -234,6 +237,8 @@ module rfft_ct_writer
       filling <= filling_next;
       tile_done <= tile_done_next;
       dropped_event <= dropped_next;
+      // the periods between the open one and this chirp's close with it, each dropped
+      skipped_periods <= frame_start ? frame.skipped : 16'd0;
     end
   end
 

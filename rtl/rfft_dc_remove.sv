@@ -52,6 +52,8 @@ module rfft_dc_remove
   logic       framing_event;
   logic       chirp_crossed;
   logic       marks_period;
+  logic       period_used;
+  logic [15:0] skipped_periods;
 
   assign start_sample = ing_valid & ing_first;
   assign next_sample = ing_valid & ~ing_first & chirp_open;
@@ -86,6 +88,8 @@ module rfft_dc_remove
       write_buffer <= 1'b0;
       frame_count <= 16'd0;
       framing_error <= 1'b0;
+      period_used <= 1'b0;
+      skipped_periods <= 16'd0;
     end else begin
       if (start_sample) begin
         chirp_crossed <= 1'b0;
@@ -117,6 +121,17 @@ module rfft_dc_remove
       else if (marks_period)
         period_bad <= 1'b1;
 
+      // periods without a chirp, handed on with the next chirp
+      if (period_end)
+        period_used <= 1'b0;
+      else if (chirp_complete)
+        period_used <= 1'b1;
+
+      if (chirp_complete)
+        skipped_periods <= 16'd0;
+      else if (period_end & ~period_used & (skipped_periods != 16'hffff))
+        skipped_periods <= skipped_periods + 16'd1;
+
       framing_error <= framing_event;
     end
   end
@@ -146,6 +161,7 @@ module rfft_dc_remove
   logic [15:0] complete_mean_q;
   frame_meta_t complete_hold;
 
+  assign complete_meta.skipped = skipped_periods;
   assign complete_meta.flush = 1'b0;
   assign complete_meta.chan = chirp_chan;
   assign complete_meta.slot = frame_count[2:0];

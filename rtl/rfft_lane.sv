@@ -177,6 +177,7 @@ module rfft_lane
   logic                             period_dropped;
   logic                             tile_done;
   logic                             dropped_event;
+  logic [15:0]                      skipped_periods;
 
   rfft_ct_writer u_writer (
     .clk(clk),
@@ -196,7 +197,8 @@ module rfft_lane
     .tile_filling(tile_filling),
     .period_dropped(period_dropped),
     .tile_done(tile_done),
-    .dropped_event(dropped_event)
+    .dropped_event(dropped_event),
+    .skipped_periods(skipped_periods)
   );
 
   logic                             read_request;
@@ -291,6 +293,7 @@ module rfft_lane
     .debug_data(debug_data),
     .framing_error(framing_error),
     .dropped_event(dropped_event),
+    .skipped_periods(skipped_periods),
     .dma_error(dma_error),
     .tile_held(tile_held),
     .tile_filling(tile_filling),

@@ -16,8 +16,10 @@ package rfft_lane_pkg;
 
   localparam logic [31:0] LANE_VERSION = 32'd1;
 
-  // frame description, carried beside the sample stream and valid with its first sample
+  // frame description, carried beside the sample stream and valid with its first sample; skipped counts the
+  // periods, saturating, that ended with no chirp between the previous chirp's period and this one
   typedef struct packed {
+    logic [15:0] skipped;
     logic       flush;
     logic [1:0] chan;
     logic [2:0] slot;

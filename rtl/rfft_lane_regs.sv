@@ -28,6 +28,7 @@ module rfft_lane_regs
 
   input  logic                  framing_error,
   input  logic                  dropped_event,
+  input  logic [15:0]           skipped_periods,
   input  logic                  dma_error,
   input  logic [1:0]            tile_held,
   input  logic [1:0]            tile_filling,
@@ -105,7 +106,12 @@ module rfft_lane_regs
   logic [15:0] framing_errors;
   logic [15:0] dma_errors;
 
-  assign error_events = {dma_error, dropped_event, framing_error};
+  logic        dropped_any;
+  logic [16:0] dropped_sum;
+
+  assign dropped_any = dropped_event | (skipped_periods != 16'd0);
+  assign dropped_sum = {1'b0, dropped_tiles} + {1'b0, skipped_periods} + 17'(dropped_event);
+  assign error_events = {dma_error, dropped_any, framing_error};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,9 +121,7 @@ module rfft_lane_regs
       dma_errors <= 16'd0;
     end else begin
       error_status <= (error_status & ~({3{error_write}} & access_data[2:0])) | error_events;
-      if (dropped_event & (dropped_tiles != 16'hffff)) begin
-        dropped_tiles <= dropped_tiles + 16'd1;
-      end
+      dropped_tiles <= dropped_sum[16] ? 16'hffff : dropped_sum[15:0];
       if (framing_error & (framing_errors != 16'hffff)) begin
         framing_errors <= framing_errors + 16'd1;
       end

@@ -1425,6 +1425,158 @@ module rfft_lane_tb;
       fail($sformatf("bench: %0d frames sent, expected 48", frames_sent));
   endtask
 
+  // Periods that no chirp of theirs reaches the writer, because they hold only stray samples or only chirps cut
+  // short. Each has framing errors, so each ends with one dropped tile, counted when the first chirp of a later
+  // period reaches the writer, and the whole periods after it are reported as usual.
+
+  // cycles that the framing run adds for these cases
+  localparam int EMPTY_PERIODS_LIMIT = 200000;
+
+  // frames of samples with no chirp open, the last sample of each carrying ing_frame_end
+  function automatic void add_stray_frames(int frames, int samples);
+    for (int frame = 0; frame < frames; frame++)
+      for (int index = 0; index < samples; index++)
+        push_command(COMMAND_SAMPLE, 0, 0, random_below(4), index == samples - 1, random_word());
+    bench_frames += frames;
+  endfunction
+
+  // a period of 120-sample chirps, each ending its frame on sample 60 and cut by the next ing_first
+  function automatic void add_cut_period(int period);
+    if (bench_frames != period * 8)
+      fail($sformatf("bench: frame %0d queued as the start of period %0d", bench_frames, period));
+    for (int slot = 0; slot < bound(8); slot++)
+      void'(add_chirp(chirp_pool(STYLE_MIXED, period, slot, slot % 4), slot % 4, 120, 60));
+  endfunction
+
+  // a core reset between cases, once the lane has finished the previous one
+  task automatic restart_case();
+    wait_requests();
+    wait_ingest();
+    cfg_sync();
+    wait_cycles(600);
+    apply_reset(4);
+    clear_records();
+    bench_frames = 0;
+    frames_sent = 0;
+    error_pulses = 0;
+    wait_cycles(4);
+  endtask
+
+  function automatic void expect_case_counters(logic [31:0] bits, int dropped, int framing, string note);
+    read_expect(ERROR_STATUS_ADDRESS, bits, note);
+    read_expect(DROPPED_TILES_ADDRESS, 32'(dropped), note);
+    read_expect(FRAMING_ERRORS_ADDRESS, 32'(framing), note);
+    read_expect(DMA_ERRORS_ADDRESS, 32'h0, note);
+  endfunction
+
+  // counters once the first chirp of a period has reached the writer, and before that period is reported
+  task automatic check_first_chirp(input int period, input int dropped, input int framing, input string name);
+    wait_written(period_chirp[period][0][channel_of(8 * period, 0)]);
+    if (reported.size() != 0)
+      fail($sformatf("bench: period %0d was reported before its first chirp was checked (%s)", period, name));
+    expect_case_counters(FRAMING | DROPPED, dropped, framing,
+                         $sformatf(" once the first chirp of period %0d has reached the writer (%s)", period, name));
+    cfg_sync();
+  endtask
+
+  // counters, tile states and error pulses at the end of a case
+  task automatic check_case_end(input int dropped, input int framing, input string name);
+    expect_status(5'b00000);
+    expect_case_counters(FRAMING | DROPPED, dropped, framing, $sformatf(" at the end (%s)", name));
+    cfg_sync();
+    if (error_pulses < framing || error_pulses > framing + dropped)
+      fail($sformatf("%0d seq_error pulses, expected %0d to %0d (%s)", error_pulses, framing, framing + dropped,
+                     name));
+    $display("empty periods, %s: checked against %0d dropped tiles and %0d framing errors, %0d tile reports so far",
+             name, dropped, framing, tile_reports);
+  endtask
+
+  task automatic test_empty_periods();
+    int period;
+
+    // period 1 holds eight frames of 100 stray samples between whole periods 0 and 2, which both use tile 0
+    restart_case();
+    add_period(0);
+    expect_report(0);
+    wait_report(period);
+    drain_all(0, 0);
+    wait_requests();
+    add_stray_frames(8, 100);
+    add_period(2);
+    expect_report(2);
+    check_first_chirp(2, 1, 800, "stray samples in period 1");
+    wait_report(period);
+    drain_all(0, 2);
+    wait_requests();
+    check_case_end(1, 800, "stray samples in period 1");
+
+    // every chirp cut short in period 1, and again in periods 3 and 4
+    restart_case();
+    add_period(0);
+    expect_report(0);
+    wait_report(period);
+    drain_all(0, 0);
+    wait_requests();
+    add_cut_period(1);
+    add_period(2);
+    expect_report(2);
+    check_first_chirp(2, 1, 16, "cut chirps in period 1");
+    wait_report(period);
+    drain_all(0, 2);
+    wait_requests();
+    add_cut_period(3);
+    add_cut_period(4);
+    add_period(5);
+    expect_report(5);
+    check_first_chirp(5, 3, 48, "cut chirps in periods 1, 3 and 4");
+    wait_report(period);
+    drain_all(1, 5);
+    wait_requests();
+    check_case_end(3, 48, "cut chirps in periods 1, 3 and 4");
+
+    // an empty first period after reset
+    restart_case();
+    add_stray_frames(8, 3);
+    add_period(1);
+    add_period(2);
+    expect_report(1);
+    expect_report(2);
+    check_first_chirp(1, 1, 24, "empty period 0");
+    wait_report(period);
+    drain_all(1, 1);
+    wait_report(period);
+    drain_all(0, 2);
+    wait_requests();
+    check_case_end(1, 24, "empty period 0");
+
+    // 68,536 frame ends on stray samples make 8,567 empty periods, more than the period number's eight bits
+    // tell apart, and FRAMING_ERRORS saturates. The bench counts the whole periods after them from 1, which has
+    // the parity of period 8,567 and so its tile.
+    restart_case();
+    add_stray_frames(68536, 1);
+    bench_frames = 8;
+    add_period(1);
+    add_period(2);
+    expect_report(1);
+    expect_report(2);
+    check_first_chirp(1, 8567, 65535, "8,567 empty periods");
+    wait_report(period);
+    drain_all(1, 1);
+    wait_report(period);
+    drain_all(0, 2);
+    wait_requests();
+    expect_status(5'b00000);
+    expect_case_counters(FRAMING | DROPPED, 8567, 65535, " at the end (8,567 empty periods)");
+    cfg_sync();
+    if (error_pulses < 68536 || error_pulses > 68536 + 8567)
+      fail($sformatf("%0d seq_error pulses, expected %0d to %0d (8,567 empty periods)", error_pulses, 68536,
+                     68536 + 8567));
+    if (frames_sent != 68552)
+      fail($sformatf("bench: %0d frames sent, expected 68552", frames_sent));
+    $display("empty periods, 8,567 empty periods: checked after %0d frames, %0d tile reports so far", frames_sent,
+             tile_reports);
+  endtask
+
   // Sweeps the cycle of an RW1C clear of one ERROR_STATUS bit against an event that sets it. The bit must end
   // set when the clear comes no later than the event in the lane's own time, and clear otherwise, so along the
   // offsets it must go from set to clear exactly once.
@@ -1861,6 +2013,8 @@ module rfft_lane_tb;
         limit = 10;
       end
     endcase
+    if (test == "framing")
+      limit += EMPTY_PERIODS_LIMIT;
     running = 1;
     while (!aborting && !finished && cycle < limit)
       @(posedge clk);
@@ -1925,6 +2079,7 @@ module rfft_lane_tb;
     wait (running);
     if (test == "framing") begin
       test_framing();
+      test_empty_periods();
       finished = 1;
     end
   end

@@ -1592,7 +1592,8 @@ module rfft_top_tb;
       fail("irq_error low with IRQ_STATUS.ERROR set and enabled");
   endtask
 
-  // 9: framing errors, two cases in each of lanes 0 to 2, with lane 3 clean
+  // 9: framing errors, two cases in each of lanes 0 to 2, with lane 3 clean; in lanes 4 and 5 no chirp of
+  // period 0 reaches the writer
   localparam int CASE_CUT = 0;
   localparam int CASE_STRAY = 1;
   localparam int CASE_DUPLICATE = 2;
@@ -1651,12 +1652,12 @@ module rfft_top_tb;
     int counts [LANES];
     int periods [$];
     int none [$];
-    int expected_framing [LANES] = '{4, 2, 3, 0, 0, 0, 0, 0};
+    int expected_framing [LANES] = '{4, 2, 3, 0, 40, 16, 0, 0};
     logic [31:0] value;
 
     bring_up();
     register_write(IRQ_ENABLE, 32'h2);
-    program_windows(8'h0f);
+    program_windows(8'h3f);
     u_dma.policy = u_dma.POLICY_FAST;
     poll_enable = 1;
 
@@ -1680,11 +1681,21 @@ module rfft_top_tb;
       add_period(lane, 1);
     end
 
+    // period 0 of lane 4 holds only stray samples, eight frames of five, and that of lane 5 only chirps cut short
+    for (int slot = 0; slot < slots; slot++) begin
+      u_ingest.add_stray(4, 5, 0, 4);
+      u_ingest.add_chirp(5, chirp_of(0, 5, 0, slot, slot % 4), slot % 4, 120, 60);
+    end
+    add_period(4, 1);
+    add_period(5, 1);
+
     // after period 0 closes: bad tiles are not held and are counted as dropped
     while (frames_sent[0] < 8 || frames_sent[1] < 8 || frames_sent[2] < 8)
       @(posedge clk);
     repeat (2000) @(posedge clk);
-    for (int lane = 0; lane < 3; lane++) begin
+    for (int lane = 0; lane < 6; lane++) begin
+      if (lane == 3)
+        continue;
       register_read(lane_register(lane, LANE_STATUS), value);
       if (value[0])
         fail($sformatf("lane %0d holds tile 0 of a period with framing errors", lane));
@@ -1693,7 +1704,7 @@ module rfft_top_tb;
     u_dma.add_manual(0, 0, 1, 64, 1);
 
     wait_ingest(2 * TILE_PERIOD);
-    counts = '{1, 1, 1, 2, 0, 0, 0, 0};
+    counts = '{1, 1, 1, 2, 1, 1, 0, 0};
     wait_delivered(counts, TILE_PERIOD);
     wait_quiet(1000);
     stop_polling();
@@ -1702,7 +1713,7 @@ module rfft_top_tb;
       if (framing_expected[lane] != expected_framing[lane])
         fail($sformatf("bench: lane %0d framing model counts %0d, the test plans %0d", lane,
                        framing_expected[lane], expected_framing[lane]));
-      if (lane < 3) begin
+      if (lane < 3 || lane == 4 || lane == 5) begin
         periods = '{1};
         check_delivered(lane, periods);
         check_all_matched(lane, 1);
@@ -1719,7 +1730,7 @@ module rfft_top_tb;
         check_lane(lane, 0, 0, 0, 0, 0);
       end
     end
-    check_top(0, 16, 65, 32'h2, 8'h07);
+    check_top(0, 16, 65, 32'h2, 8'h37);
     if (irq_error !== 1'b1)
       fail("irq_error low with IRQ_STATUS.ERROR set and enabled");
 
@@ -1732,7 +1743,7 @@ module rfft_top_tb;
     register_expect(lane_register(0, ERROR_STATUS), 32'h0, "lane 0 ERROR_STATUS after clearing the rest");
     register_expect(lane_register(0, FRAMING_ERRORS), 32'(expected_framing[0]), "lane 0 FRAMING_ERRORS after the clear");
     register_write(ERROR_LANES, 32'h01);
-    register_expect(ERROR_LANES, 32'h06, "ERROR_LANES after clearing lane 0");
+    register_expect(ERROR_LANES, 32'h36, "ERROR_LANES after clearing lane 0");
     register_write(IRQ_STATUS, 32'h1);
     register_expect(IRQ_STATUS, 32'h2, "IRQ_STATUS after writing one to TILE only");
     register_write(IRQ_STATUS, 32'h2);
