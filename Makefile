@@ -218,9 +218,21 @@ $(TOP)/rfft_top.lef: $(TOP)/views.stamp
 	VIEW_CORNER=TT $(call layout,$(TOP),flow/rfft_top/views.tcl,views_tt)
 	VIEW_CORNER=FF $(call layout,$(TOP),flow/rfft_top/views.tcl,views_ff)
 
-# hand-off views of both levels and both revisions: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
+# hand-off views of both levels and both revisions: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and an
+# SDC for each mode and corner
 HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss tt ff
 FINAL_VIEWS := $(FINAL_LANE)/final.gds $(FINAL_LANE)/rfft_lane.lef $(FINAL_TOP)/final.gds $(FINAL_TOP)/rfft_top.lef
+
+# The hand-off SDC reproduces the sign-off's timing, which runs in openroad. The layout tool's timer picks
+# other reference registers and puts an output delay's reference pin 30 ps away from openroad's reading, so it
+# serves neither the hand-off SDC nor its check.
+signoff_timer = openroad -threads 1 -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# $(call handoff_sdc_files,LEVEL,OUT)
+handoff_sdc_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(mode)_$(corner).sdc))
 
 # $(call handoff_level,LEVEL,RESULTS,SDC,OUT)
 define handoff_level
@@ -229,7 +241,9 @@ define handoff_level
 	cp $(2)/$(1).lef $(2)/$(1)_ss.lib $(2)/$(1)_tt.lib $(2)/$(1)_ff.lib $(4)/
 	cp $(2)/final.v $(4)/$(1).v
 	cp $(2)/final.spef $(4)/$(1).spef
-	cp $(3) $(4)/$(1).sdc
+	rm -f $(4)/$(1).sdc $(4)/$(1)_*.sdc
+	$(MAKE) --no-print-directory -j $(THREADS) $(call handoff_sdc_files,$(1),$(4)) \
+	  HANDOFF_FLOW_SDC=$(3) HANDOFF_LAYOUT=$(2)/final.odb
 endef
 
 handoff: $(LANE)/final.gds $(LANE)/rfft_lane.lef $(TOP)/final.gds $(TOP)/rfft_top.lef
@@ -241,6 +255,93 @@ handoff-final: $(FINAL_VIEWS)
 	$(call handoff_level,rfft_lane,$(FINAL_LANE),$(FINAL_SOURCE)/constraints/rfft_lane.sdc,$(HANDOFF)/final/rfft_lane)
 	$(call handoff_level,rfft_top,$(FINAL_TOP),$(FINAL_SOURCE)/constraints/rfft_top.sdc,$(HANDOFF)/final/rfft_top)
 	ls -l $(HANDOFF)/final/*
+
+# parts of REVISION/LEVEL/LEVEL_MODE_CORNER, the stem of a hand-off SDC and of its check
+stem_revision = $(word 1,$(subst /, ,$*))
+stem_level = $(word 2,$(subst /, ,$*))
+stem_mode = $(word 1,$(subst _, ,$(patsubst $(stem_level)_%,%,$(notdir $*))))
+stem_corner = $(word 2,$(subst _, ,$(patsubst $(stem_level)_%,%,$(notdir $*))))
+
+# a stand-alone SDC, in handoff_level's sub-make, which names the flow's SDC and the layout
+$(HANDOFF)/%.sdc: flow/handoff_sdc.tcl flow/handoff_views.tcl flow/common.tcl
+	@test -n "$(HANDOFF_FLOW_SDC)" || { echo "$@ is written by make handoff or handoff-final" >&2; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)/$(*D)
+	HANDOFF_LEVEL=$(stem_level) HANDOFF_REVISION=$(stem_revision) HANDOFF_MODE=$(stem_mode) \
+	  HANDOFF_CORNER=$(stem_corner) HANDOFF_DIR=$(@D) HANDOFF_LANE_DIR=$(dir $(@D))rfft_lane \
+	  HANDOFF_SDC=$(HANDOFF_FLOW_SDC) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_WORK=$(HANDOFF_WORK)/$(*D) \
+	  $(call signoff_timer,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$*.log)
+
+# Each hand-off SDC, read alone, against the flow's SDC read as the sign-off reads it, port by port, on the
+# hand-off's netlist and SPEF: every level, revision, mode and corner.
+HANDOFF_CHECK := build/handoff_check
+HANDOFF_CHECK_CASES := $(foreach revision,base final,$(foreach level,rfft_lane rfft_top,\
+  $(patsubst $(HANDOFF)/%.sdc,$(HANDOFF_CHECK)/%.pass,$(call handoff_sdc_files,$(level),$(HANDOFF)/$(revision)/$(level)))))
+
+# $(call handoff_flow_sdc,REVISION,LEVEL)
+handoff_flow_sdc = $(if $(filter final,$(1)),$(FINAL_SOURCE)/constraints,constraints)/$(2).sdc
+
+# $(call handoff_ports,REVISION,LEVEL,CORNER,SDC,OUTPUT[,FLOW_MODE]): OUTPUT.tsv and OUTPUT.log
+handoff_ports = PORTS_LEVEL=$(2) PORTS_DIR=$(HANDOFF)/$(1)/$(2) PORTS_LANE_DIR=$(HANDOFF)/$(1)/rfft_lane \
+	PORTS_CORNER=$(3) PORTS_SDC=$(4) PORTS_OUTPUT=$(5).tsv $(if $(6),PORTS_FLOW_MODE=$(6)) \
+	$(call signoff_timer,checks/handoff_ports.tcl,$(5).log)
+
+# $(call handoff_compare,FLOW_OUTPUT,ALONE_OUTPUT,LABEL)
+handoff_compare = python3 checks/handoff_sdc_compare.py $(1).tsv $(2).tsv --reference-log $(1).log --log $(2).log \
+	--label "$(3)"
+
+.PHONY: check-handoff-sdc check-handoff-sdc-selftest
+check-handoff-sdc:
+	@rm -rf $(HANDOFF_CHECK)/base $(HANDOFF_CHECK)/final
+	@mkdir -p $(HANDOFF_CHECK)
+	-@$(MAKE) --no-print-directory -k -O -j $(THREADS) $(HANDOFF_CHECK_CASES) > $(HANDOFF_CHECK)/make.log 2>&1
+	@for case in $(HANDOFF_CHECK_CASES:.pass=); do \
+	  if [ -f $$case.out ]; then cat $$case.out; else echo "MISS $$case: no result"; fi; \
+	done | tee $(HANDOFF_CHECK)/summary.txt
+	@failed=0; for case in $(HANDOFF_CHECK_CASES); do [ -f $$case ] || failed=$$((failed + 1)); done; \
+	if [ $$failed -gt 0 ]; then echo "check-handoff-sdc: $$failed of $(words $(HANDOFF_CHECK_CASES)) cases fail" >&2; exit 1; fi
+	@echo "check-handoff-sdc: all $(words $(HANDOFF_CHECK_CASES)) cases pass"
+
+$(HANDOFF_CHECK)/%.pass: FORCE
+	@rm -f $@ $(HANDOFF_CHECK)/$*.out
+	@mkdir -p $(@D)
+	@[ -f $(HANDOFF)/$*.sdc ] || { echo "MISS $*: no hand-off SDC (make handoff handoff-final)" > $(HANDOFF_CHECK)/$*.out; exit 1; }
+	@$(call handoff_ports,$(stem_revision),$(stem_level),$(stem_corner),$(call handoff_flow_sdc,$(stem_revision),$(stem_level)),$(HANDOFF_CHECK)/$*.flow,$(stem_mode)) \
+	  || { echo "MISS $*: the session under the flow's SDC failed" > $(HANDOFF_CHECK)/$*.out; exit 1; }
+	@$(call handoff_ports,$(stem_revision),$(stem_level),$(stem_corner),$(HANDOFF)/$*.sdc,$(HANDOFF_CHECK)/$*.alone) \
+	  || { echo "MISS $*: the session under the hand-off SDC failed" > $(HANDOFF_CHECK)/$*.out; exit 1; }
+	@$(call handoff_compare,$(HANDOFF_CHECK)/$*.flow,$(HANDOFF_CHECK)/$*.alone,$(stem_revision) $(notdir $*)) \
+	  > $(HANDOFF_CHECK)/$*.out 2>&1
+	@touch $@
+
+# The check must fail the flow's SDC copied as it was (the old hand-off), the hand-off SDC with its reference
+# arrivals taken off (the budgets from the clock edge), without one port's delays, and with a line that names
+# nothing.
+HANDOFF_SELFTEST := $(HANDOFF_CHECK)/selftest
+HANDOFF_SELFTEST_SDC := $(HANDOFF)/base/rfft_lane/rfft_lane_func_ss.sdc
+HANDOFF_SELFTEST_CASES := copied unreferenced dropped unread
+
+check-handoff-sdc-selftest:
+	@[ -f $(HANDOFF_SELFTEST_SDC) ] || { echo "no $(HANDOFF_SELFTEST_SDC): make handoff writes it" >&2; exit 1; }
+	@rm -rf $(HANDOFF_SELFTEST)
+	@mkdir -p $(HANDOFF_SELFTEST)
+	cp constraints/rfft_lane.sdc $(HANDOFF_SELFTEST)/copied.sdc
+	awk '/^#   clk: .* late .* early / {late = $$(NF - 4); early = $$(NF - 1)} \
+	  /^set_(input|output)_delay / {sign = /^set_input/ ? 1 : -1; $$2 = sprintf("%.4f", $$2 - sign * (/ -max / ? late : early))} \
+	  {print}' $(HANDOFF_SELFTEST_SDC) > $(HANDOFF_SELFTEST)/unreferenced.sdc
+	grep -v '_delay .* \[get_ports {cfg_valid}\]$$' $(HANDOFF_SELFTEST_SDC) > $(HANDOFF_SELFTEST)/dropped.sdc
+	{ cat $(HANDOFF_SELFTEST_SDC); echo 'set_load 4 [get_ports {cfg_vaild}]'; } > $(HANDOFF_SELFTEST)/unread.sdc
+	$(call handoff_ports,base,rfft_lane,ss,constraints/rfft_lane.sdc,$(HANDOFF_SELFTEST)/flow,func)
+	@for bad in $(HANDOFF_SELFTEST_CASES); do \
+	  while [ $$(jobs -pr | wc -l) -ge $(THREADS) ]; do wait -n; done; \
+	  { $(call handoff_ports,base,rfft_lane,ss,$(HANDOFF_SELFTEST)/$$bad.sdc,$(HANDOFF_SELFTEST)/$$bad) \
+	    && $(call handoff_compare,$(HANDOFF_SELFTEST)/flow,$(HANDOFF_SELFTEST)/$$bad,selftest $$bad); } \
+	    > $(HANDOFF_SELFTEST)/$$bad.out 2>&1 && echo pass > $(HANDOFF_SELFTEST)/$$bad.verdict & \
+	done; wait
+	@for bad in $(HANDOFF_SELFTEST_CASES); do \
+	  head -4 $(HANDOFF_SELFTEST)/$$bad.out; \
+	  if [ -f $(HANDOFF_SELFTEST)/$$bad.verdict ]; then echo "the hand-off SDC check passed the $$bad SDC" >&2; exit 1; fi; \
+	done
+	@echo "check-handoff-sdc-selftest: the copied flow SDC, the SDC without its references, without a port's delays and with a line that names nothing each fail"
 
 include mk/signoff.mk
 

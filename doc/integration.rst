@@ -28,8 +28,8 @@ revision's to ``build/handoff/final``, one folder for each level.
      - Netlist of the final stage, with scan stitched.
    * - ``<level>.spef``
      - Parasitics of the final stage.
-   * - ``<level>.sdc``
-     - The block's constraints, by mode (``SIGNOFF_MODE`` of ``func`` or ``shift``).
+   * - ``<level>_<mode>_<corner>.sdc``
+     - Constraints of one mode (``func`` or ``shift``) at one corner (``ss``, ``tt`` or ``ff``), stand-alone.
 
 The memory macros are ASAP7 fake SRAMs with typical-corner views only. Their timing at SS and FF is the typical
 arc with a 10% derate each way, and their power is the typical model's. Every figure below that includes the
@@ -96,6 +96,35 @@ The budgets of the top's ports count from the mean clock arrival at the top's re
 the clock pin: 400 ps at the ingest inputs, 450 ps in and out at the NoC, 1.25 ns at AHB-Lite and the interrupts.
 The chip balances the front end's and the NoC's registers to the same arrival. The timing views of the top state
 the arcs from the clock pin, with the insertion included.
+
+Constraints
+-----------
+
+Each hand-off SDC holds one mode at one corner and loads on its own: it sources no other file and reads no
+variable. It is read after the level's netlist, its SPEF and the Liberty of the same corner, and at the top
+after the lanes' LEF and Liberty of that corner from the lane folder of the same revision. The file propagates
+the clocks itself and states times in ps and loads in fF. The sign-off times recovery, removal and clock-gating
+checks, which a timer must have turned on to see the same paths.
+
+The flow's constraints count every port budget from the mean clock arrival at the registers of the level, which
+a helper of the sign-off finds once the tree is built. The hand-off SDC writes out what it found as plain
+numbers from the clock edge. An input delay is the budget plus the clock arrival at the register nearest that
+mean, and an output delay is the budget less that arrival, the late arrival for ``-max`` and the early one for
+``-min``. The head of each file names the register and both arrivals for each clock. That register differs
+between corners and between modes, so a file serves its own corner and mode only. The numbers hold for the
+delivered netlist and SPEF. A changed layout needs new files from ``make handoff`` or ``make handoff-final``.
+
+Plain numbers are used because timers read a reference pin differently. On the base lane's output
+``dma_rsp_data[3]`` at SS, with the same reference register, the layout tool's timer put the setup required time
+29.5 ps earlier than the sign-off's timer, since it takes the register's early arrival with a credit for the
+shared clock path where the sign-off's takes the late arrival.
+
+``make check-handoff-sdc`` times each hand-off SDC read alone against the flow's constraints read as the
+sign-off reads them, on the delivered netlist and SPEF, for every level, revision, mode and corner. The worst
+setup and hold path of every port must agree within 0.1 ps in slack, arrival and required time, as must the
+design's worst and total slack. ``make check-handoff-sdc-selftest`` shows the check failing on the flow's SDC
+as it was delivered before, on a hand-off SDC without the register's arrival, on one that lacks one port's
+delays and on one with a line that names nothing.
 
 Power and the bump plan
 -----------------------

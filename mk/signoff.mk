@@ -13,7 +13,7 @@ SIGNOFF_THREADS ?= $(THREADS)
 
 SIGNOFF_LEVELS := rfft_lane rfft_top rfft_lane_final rfft_top_final
 SIGNOFF_CHECKS := bump-sources gates abstract-pins figures figures-power lane-clock-final top-final-frozen \
-	router-markers figures-final
+	router-markers figures-final handoff-sdc
 SIGNOFF_STEPS := $(SIGNOFF_LEVELS) $(SIGNOFF_CHECKS)
 
 .PHONY: signoff-start $(addprefix signoff-,$(SIGNOFF_STEPS))
@@ -110,6 +110,10 @@ signoff-router-markers: $(LANE)/final.odb $(TOP)/final.odb $(FINAL_LANE)/final.o
 signoff-figures-final: $(FINAL_LANE)/final.odb $(FINAL_LANE)/rfft_lane.lef $(FINAL_TOP)/final.odb | signoff-start
 	$(call signoff_step,$(MAKE) $(SIGNOFF_BUILT) -k flat-timing figures-utilization FIGURES=build/figures_final \
 	  LANE=$(FINAL_LANE) TOP=$(FINAL_TOP) UTILIZATION_OPTIONS="--target 56 --tolerance 2")
+
+# The hand-off SDCs are written with the hand-off views, so this step waits for both hand-offs.
+signoff-handoff-sdc: handoff handoff-final | signoff-start
+	$(call signoff_step,$(MAKE) $(SIGNOFF_BUILT) -k check-handoff-sdc check-handoff-sdc-selftest)
 
 # summary
 

@@ -251,8 +251,9 @@ OpenROAD, KLayout, Verilator, Python 3 with NumPy, and rumur for `make model`.
 | `make final-lane`, `make final-top` | Each base level from synthesis to the final routed database, with a database after each stage. |
 | `make final-source` | The final revision's copy of the tree with the patches of `eco/` applied, in `build/final/src`. |
 | `make final-lane-final`, `make final-top-final` | The final lane from the base lane's floorplan database, and the final top as an ECO on the base top's routed layout. |
-| `make handoff`, `make handoff-final` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels of each revision, in `build/handoff/`. |
-| `make signoff` | Both revisions at both levels from a clean checkout to GDS, the sign-off command at each level, then the project's checks: scan shift and four-state reset simulations, the lane abstract's check against the layout tool's own abstract, the router's markers in the four final databases against `checks/router_waivers.tsv`, flat timing, utilization, SLVT share, channels, taps, memory power, and the final lane's clock arrival against the base's. Each sign-off run and each check is a step of its own (`mk/signoff.mk`), so `make -j3 signoff` runs the layouts, the checks and the sign-off runs side by side; the four sign-off runs take one lock and run one at a time, since a top's run needs up to 33 GB. `THREADS` sets the layout stages' threads and `SIGNOFF_THREADS` the sign-off runs'. Every step leaves its exit status, wall time and log in `build/signoff/status/`, and the target prints them and fails if any step failed. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` (a closing run); `--release` applies the release bars, and the command takes only one of the two in a run. |
+| `make handoff`, `make handoff-final` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and a stand-alone SDC for each mode and corner, of both levels of each revision, in `build/handoff/`. |
+| `make check-handoff-sdc` | After both hand-offs: each hand-off SDC read alone against the flow's constraints read as the sign-off reads them, port by port on the delivered netlist and SPEF, within 0.1 ps (`checks/handoff_sdc_compare.py`). `make check-handoff-sdc-selftest` shows it failing on four bad SDCs. |
+| `make signoff` | Both revisions at both levels from a clean checkout to GDS, the sign-off command at each level, then the project's checks: scan shift and four-state reset simulations, the lane abstract's check against the layout tool's own abstract, the router's markers in the four final databases against `checks/router_waivers.tsv`, the hand-off SDCs against the flow's constraints, flat timing, utilization, SLVT share, channels, taps, memory power, and the final lane's clock arrival against the base's. Each sign-off run and each check is a step of its own (`mk/signoff.mk`), so `make -j3 signoff` runs the layouts, the checks and the sign-off runs side by side; the four sign-off runs take one lock and run one at a time, since a top's run needs up to 33 GB. `THREADS` sets the layout stages' threads and `SIGNOFF_THREADS` the sign-off runs'. Every step leaves its exit status, wall time and log in `build/signoff/status/`, and the target prints them and fails if any step failed. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` (a closing run); `--release` applies the release bars, and the command takes only one of the two in a run. |
 | `make clock-paths` | Each lane's clock insertion and worst register pair from the flat timing and from the lane's own tree, split into stages, nominal spread and the derates on the branches the pair does not share (`checks/lane_clock_paths.py`). |
 | `make model` | The protocol models (about 75 s, not in CI). |
 | `make pictures` | The layout pictures of the routed lane and top. |
