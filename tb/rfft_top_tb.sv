@@ -1592,8 +1592,8 @@ module rfft_top_tb;
       fail("irq_error low with IRQ_STATUS.ERROR set and enabled");
   endtask
 
-  // 9: framing errors, two cases in each of lanes 0 to 2, with lane 3 clean; in lanes 4 and 5 no chirp of
-  // period 0 reaches the writer
+  // 9: framing errors, two cases in each of lanes 0 to 2; lane 3 is clean in period 0, ends period 1 on a stray
+  // sample and sends a clean period 2; in lanes 4 and 5 no chirp of period 0 reaches the writer
   localparam int CASE_CUT = 0;
   localparam int CASE_STRAY = 1;
   localparam int CASE_DUPLICATE = 2;
@@ -1601,28 +1601,28 @@ module rfft_top_tb;
   localparam int CASE_THREE_CHANNELS = 4;
   localparam int CASE_STRAY_END = 5;
 
-  function automatic void add_framing_case(int lane, int slot, int kind);
+  function automatic void add_framing_case(int lane, int slot, int kind, int period = 0);
     int chan;
     for (int index = 0; index < channels; index++) begin
-      chan = channel_of(lane, slot, index);
+      chan = channel_of(lane, 8 * period + slot, index);
       case (kind)
         // a chirp cut short by the next chirp, which sends the same channel again
         CASE_CUT: begin
           if (index == 2)
             u_ingest.add_chirp(lane, 20, chan, 100);
-          u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan, 256, (index == 3) ? 255 : -1);
+          u_ingest.add_chirp(lane, chirp_of(0, lane, period, slot, chan), chan, 256, (index == 3) ? 255 : -1);
         end
 
         // three samples with no chirp open
         CASE_STRAY: begin
           if (index == 2)
             u_ingest.add_stray(lane, 3);
-          u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan, 256, (index == 3) ? 255 : -1);
+          u_ingest.add_chirp(lane, chirp_of(0, lane, period, slot, chan), chan, 256, (index == 3) ? 255 : -1);
         end
 
         // one channel twice
         CASE_DUPLICATE: begin
-          u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan, 256, (index == 3) ? 255 : -1);
+          u_ingest.add_chirp(lane, chirp_of(0, lane, period, slot, chan), chan, 256, (index == 3) ? 255 : -1);
           if (index == 1)
             u_ingest.add_chirp(lane, 30, chan);
         end
@@ -1630,12 +1630,12 @@ module rfft_top_tb;
         // frame end on sample 200 of the fourth chirp, which then runs to its end; the frame is short of that
         // channel, and the chirp's channel then counts in the next frame, whose own chirp of it is a second one
         CASE_EARLY_END:
-          u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan, 256, (index == 3) ? 199 : -1);
+          u_ingest.add_chirp(lane, chirp_of(0, lane, period, slot, chan), chan, 256, (index == 3) ? 199 : -1);
 
         // the frame end on a stray sample after the fourth chirp, so the period stays open until the next
         // period's first chirp
         CASE_STRAY_END: begin
-          u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan);
+          u_ingest.add_chirp(lane, chirp_of(0, lane, period, slot, chan), chan);
           if (index == 3)
             u_ingest.add_stray(lane, 1, 0, 0);
         end
@@ -1643,7 +1643,7 @@ module rfft_top_tb;
         // three channels
         default:
           if (index < 3)
-            u_ingest.add_chirp(lane, chirp_of(0, lane, 0, slot, chan), chan, 256, (index == 2) ? 255 : -1);
+            u_ingest.add_chirp(lane, chirp_of(0, lane, period, slot, chan), chan, 256, (index == 2) ? 255 : -1);
       endcase
     end
   endfunction
@@ -1652,7 +1652,7 @@ module rfft_top_tb;
     int counts [LANES];
     int periods [$];
     int none [$];
-    int expected_framing [LANES] = '{4, 2, 3, 0, 40, 16, 0, 0};
+    int expected_framing [LANES] = '{4, 2, 3, 1, 40, 16, 0, 0};
     logic [31:0] value;
 
     bring_up();
@@ -1678,8 +1678,15 @@ module rfft_top_tb;
         else
           add_frame(lane, 0, slot);
       end
-      add_period(lane, 1);
+      if (lane < 3)
+        add_period(lane, 1);
     end
+
+    // period 1 of lane 3 had all its chirps, so the later period that closes it counts it as dropped once
+    for (int slot = 0; slot < slots - 1; slot++)
+      add_frame(3, 1, slot);
+    add_framing_case(3, 7, CASE_STRAY_END, 1);
+    add_period(3, 2);
 
     // period 0 of lane 4 holds only stray samples, eight frames of five, and that of lane 5 only chirps cut short
     for (int slot = 0; slot < slots; slot++) begin
@@ -1720,17 +1727,17 @@ module rfft_top_tb;
         check_lane(lane, FRAMING | DROPPED | ((lane == 0) ? DMA : 0), 1, expected_framing[lane],
                    (lane == 0) ? 1 : 0, 16);
       end else if (lane == 3) begin
-        periods = '{0, 1};
+        periods = '{0, 2};
         check_delivered(lane, periods);
         check_all_matched(lane, 0);
-        check_all_matched(lane, 1);
-        check_lane(lane, 0, 0, 0, 0, 16);
+        check_all_matched(lane, 2);
+        check_lane(lane, FRAMING | DROPPED, 1, expected_framing[lane], 0, 24);
       end else begin
         check_delivered(lane, none);
         check_lane(lane, 0, 0, 0, 0, 0);
       end
     end
-    check_top(0, 16, 65, 32'h2, 8'h37);
+    check_top(0, 16, 65, 32'h2, 8'h3f);
     if (irq_error !== 1'b1)
       fail("irq_error low with IRQ_STATUS.ERROR set and enabled");
 
@@ -1743,7 +1750,7 @@ module rfft_top_tb;
     register_expect(lane_register(0, ERROR_STATUS), 32'h0, "lane 0 ERROR_STATUS after clearing the rest");
     register_expect(lane_register(0, FRAMING_ERRORS), 32'(expected_framing[0]), "lane 0 FRAMING_ERRORS after the clear");
     register_write(ERROR_LANES, 32'h01);
-    register_expect(ERROR_LANES, 32'h36, "ERROR_LANES after clearing lane 0");
+    register_expect(ERROR_LANES, 32'h3e, "ERROR_LANES after clearing lane 0");
     register_write(IRQ_STATUS, 32'h1);
     register_expect(IRQ_STATUS, 32'h2, "IRQ_STATUS after writing one to TILE only");
     register_write(IRQ_STATUS, 32'h2);
