@@ -483,6 +483,7 @@ module rfft_lane_tb;
   bit          cfg_pending = 0;
   int          cfg_current = 0;
   longint      cfg_launch = -10;
+  longint      cfg_reset_edge = -1;
   longint      cfg_done_cycle = -10;
   bit          cfg_finished [CFG_SLOTS];
   bit          cfg_abandoned [CFG_SLOTS];
@@ -505,6 +506,7 @@ module rfft_lane_tb;
       cfg_pending = 1;
       cfg_current = int'(access.id) % CFG_SLOTS;
       cfg_launch = cycle;
+      cfg_reset_edge = -1;
       cfg_launched_at[cfg_current] = cycle;
       cfg_frames_low[cfg_current] = frames_sent - ((cycle - last_frame_end_cycle < 16) ? 1 : 0);
     end else begin
@@ -734,6 +736,8 @@ module rfft_lane_tb;
   int     tile_reports = 0;
   longint last_report_cycle = -10;
   int     error_pulses = 0;
+  int     reset_edges = 0;
+  bit     answer_acted = 0;
 
   initial begin
     for (int index = 0; index < bound(16); index++) begin
@@ -752,48 +756,81 @@ module rfft_lane_tb;
       reset_checks(now);
     else if (reset_acted)
       port_checks(now);
+    answer_checks(now);
   end
+
+  // edges in a row at which the lane has sampled rst_n low, up to the edge that starts this cycle
+  always @(posedge clk)
+    reset_edges = (rst_n === 1'b0) ? reset_edges + 1 : 0;
 
   // rst_n is received into a register like every lane port: the lane samples it at the edge that starts a
   // cycle and is in reset in that cycle, so an input shown in it is lost and the outputs of the next cycle are
   // reset values
   function automatic void reset_checks(longint now);
     reset_acted = 1;
-    if (dma_rsp_valid !== 1'b0 || cfg_done !== 1'b0 || seq_tile_done !== 1'b0 || seq_error !== 1'b0)
-      fail($sformatf("in reset: dma_rsp_valid %b, cfg_done %b, seq_tile_done %b, seq_error %b, expected all 0",
-                     dma_rsp_valid, cfg_done, seq_tile_done, seq_error));
+    if (dma_rsp_valid !== 1'b0 || seq_tile_done !== 1'b0 || seq_error !== 1'b0)
+      fail($sformatf("in reset: dma_rsp_valid %b, seq_tile_done %b, seq_error %b, expected all 0",
+                     dma_rsp_valid, seq_tile_done, seq_error));
     while (outstanding.size() > 0 && longint'(outstanding[0].launch) < now)
       void'(outstanding.pop_front());
     beat_count = 0;
-    if (cfg_pending && cfg_launch < now) begin
-      cfg_pending = 0;
-      cfg_abandoned[cfg_current] = 1;
-    end
   endfunction
 
   function automatic void port_checks(longint now);
-    if ($isunknown({dma_req_ready, dma_rsp_valid, cfg_done, seq_tile_done, seq_error}))
-      fail($sformatf("unknown control output: dma_req_ready %b dma_rsp_valid %b cfg_done %b seq_tile_done %b seq_error %b",
-                     dma_req_ready, dma_rsp_valid, cfg_done, seq_tile_done, seq_error));
+    if ($isunknown({dma_req_ready, dma_rsp_valid, seq_tile_done, seq_error}))
+      fail($sformatf("unknown control output: dma_req_ready %b dma_rsp_valid %b seq_tile_done %b seq_error %b",
+                     dma_req_ready, dma_rsp_valid, seq_tile_done, seq_error));
     check_response(now);
-
-    if (cfg_done === 1'b1) begin
-      if (!cfg_pending || now <= cfg_launch) begin
-        fail("cfg_done with no access pending");
-      end else begin
-        cfg_pending = 0;
-        cfg_done_cycle = now;
-        cfg_finished[cfg_current] = 1;
-        cfg_result[cfg_current] = cfg_rdata;
-        cfg_done_at[cfg_current] = now;
-        check_access(cfg_current, now);
-      end
-    end
 
     if (seq_tile_done === 1'b1)
       check_report(now);
     if (seq_error === 1'b1)
       error_pulses++;
+  endfunction
+
+  // The answer registers have no reset. cfg_done and cfg_rdata may carry the completion of an access that
+  // the lane performed before its reset began, and are zero from the fourth edge at which it samples rst_n
+  // low. Their path does not depend on the length of the reset, so an access that a reset overtakes completes
+  // before the fourth edge of that reset or was not performed.
+  function automatic void answer_checks(longint now);
+    if (reset_edges >= 4)
+      answer_acted = 1;
+
+    if (cfg_pending && now > cfg_launch && cfg_reset_edge < 0 && reset_edges > 0)
+      cfg_reset_edge = now;
+    if (cfg_pending && cfg_reset_edge >= 0 && now >= cfg_reset_edge + 3) begin
+      cfg_pending = 0;
+      cfg_abandoned[cfg_current] = 1;
+    end
+
+    if (answer_acted) begin
+      if ($isunknown(cfg_done))
+        fail($sformatf("unknown control output: cfg_done %b", cfg_done));
+      if (reset_edges >= 4 && (cfg_done !== 1'b0 || cfg_rdata !== 32'h0)) begin
+        fail($sformatf("in reset from the fourth edge: cfg_done %b, cfg_rdata 0x%08h, expected zero", cfg_done,
+                       cfg_rdata));
+      end else if (cfg_done === 1'b1) begin
+        if (!cfg_pending || now <= cfg_launch) begin
+          if (reset_edges > 0)
+            fail($sformatf("cfg_done with no access pending, at edge %0d of a reset", reset_edges));
+          else
+            fail("cfg_done with no access pending");
+        end else begin
+          cfg_pending = 0;
+          cfg_done_cycle = now;
+          cfg_finished[cfg_current] = 1;
+          cfg_result[cfg_current] = cfg_rdata;
+          cfg_done_at[cfg_current] = now;
+          check_access(cfg_current, now);
+        end
+      end
+    end
+
+    // cfg_valid sampled together with rst_n low is lost
+    if (cfg_pending && now == cfg_launch && rst_n === 1'b0) begin
+      cfg_pending = 0;
+      cfg_abandoned[cfg_current] = 1;
+    end
   endfunction
 
   function automatic void check_response(longint now);
@@ -1785,6 +1822,103 @@ module rfft_lane_tb;
     expect_error_pulses(dma_errors + 23, dma_errors + 23);
   endtask
 
+  // accesses raced against a reset
+
+  localparam int RACE_WINDOW_WRITE = 0;
+  localparam int RACE_WINDOW_READ = 1;
+  localparam int RACE_REGISTER_READ = 2;
+  localparam int RACE_OFFSETS = 9;
+
+  logic [23:0] race_table [64];
+
+  // One access, with rst_n low from offset cycles after its cfg_valid for the given number of cycles. A write
+  // counts as performed exactly when its cfg_done came, and a read that completes is checked as it completes.
+  task automatic race_reset(input int kind, input int offset, input int length, output bit done);
+    int          word;
+    logic [23:0] new_word;
+    logic [10:0] location;
+    longint      launch;
+    int          slot;
+    string       what;
+    word = random_below(64);
+    new_word = 24'(random_word());
+    if (new_word == race_table[word])
+      new_word = ~new_word;
+    location = 11'(random_word()) | 11'h001;
+    if (kind == RACE_REGISTER_READ)
+      write_register(DEBUG_ADDR_ADDRESS, {21'h0, location});
+    cfg_sync();
+    wait_cycles(2);
+
+    launch = cycle + 2;
+    case (kind)
+      RACE_WINDOW_WRITE:
+        slot = cfg_post(1, WINDOW_ADDRESS + 10'(word), {8'(random_word()), new_word}, launch);
+      RACE_WINDOW_READ:
+        slot = cfg_post(0, WINDOW_ADDRESS + 10'(word), random_word(), launch, CHECK_VALUE, {8'h00, race_table[word]},
+                        '1, $sformatf(" across a reset from offset %0d", offset));
+      default:
+        slot = cfg_post(0, DEBUG_ADDR_ADDRESS, random_word(), launch, CHECK_VALUE, {21'h0, location}, '1,
+                        $sformatf(" across a reset from offset %0d", offset));
+    endcase
+    while (cycle < launch + offset - 1)
+      step();
+    apply_reset(length);
+    cfg_sync();
+    if (cfg_launched_at[slot] != launch)
+      fail($sformatf("bench: raced access launched in cycle %0d, planned for %0d", cfg_launched_at[slot], launch));
+    done = cfg_finished[slot];
+
+    // after the reset
+    wait_cycles(2);
+    if (kind == RACE_WINDOW_WRITE && done)
+      race_table[word] = new_word;
+    if (kind == RACE_WINDOW_READ)
+      what = "read";
+    else if (done)
+      what = "write that reported cfg_done";
+    else
+      what = "write without cfg_done";
+    if (kind == RACE_REGISTER_READ)
+      read_expect(DEBUG_ADDR_ADDRESS, 32'h0, " after a reset");
+    else
+      read_expect(WINDOW_ADDRESS + 10'(word), {8'h00, race_table[word]},
+                  $sformatf(" after a %0d-cycle reset from offset %0d of a %s", length, offset, what));
+    cfg_sync();
+  endtask
+
+  // every kind of access at offsets 0 to 8 against resets of 2, 3 and 5 cycles
+  task automatic race_sweep();
+    int    lengths [3] = '{2, 3, 5};
+    string names [3] = '{"window write", "window read", "register read"};
+    string pattern;
+    bit    done;
+    int    completed;
+    int    total;
+    int    races;
+    for (int word = 0; word < 64; word++)
+      race_table[word] = window_word(table_initial, word);
+    for (int kind = 0; kind < 3; kind++) begin
+      total = 0;
+      races = 0;
+      for (int length_index = 0; length_index < 3; length_index++) begin
+        pattern = "";
+        completed = 0;
+        for (int offset = 0; offset < bound(RACE_OFFSETS); offset++) begin
+          race_reset(kind, offset, lengths[length_index], done);
+          pattern = {pattern, done ? "d" : "-"};
+          completed += done;
+          races++;
+        end
+        total += completed;
+        $display("reset race, %s, %0d-cycle reset, offsets 0 to %0d: %s (%0d completed)", names[kind],
+                 lengths[length_index], RACE_OFFSETS - 1, pattern, completed);
+      end
+      if (total == 0 || total == races)
+        fail($sformatf("bench: the %s raced against resets always or never completed", names[kind]));
+    end
+  endtask
+
   task automatic test_reset();
     int          period;
     int          slot;
@@ -1939,6 +2073,9 @@ module rfft_lane_tb;
     wait_cycles(20);
     expect_counters(DMA, 0, 0, 2);
     cfg_sync();
+
+    // accesses cut or completed by a reset, which raise no error event
+    race_sweep();
     expect_error_pulses(2, 2);
   endtask
 
