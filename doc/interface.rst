@@ -275,7 +275,8 @@ Ingest
 A chirp is 256 samples of one channel, the first marked by ``ing_first``. Samples may come in consecutive cycles
 or with gaps of any length, inside a chirp and between chirps. A frame is four chirps, one of each channel, in any
 order, and its last sample carries ``ing_frame_end``. A tile period is eight frames: the frame count since reset,
-divided by eight, is the period, and its remainder is the chirp slot n (0 to 7) of every chirp of that frame. The
+divided by eight, is the period, and its remainder is the chirp slot n (0 to 7) of every chirp of that frame. A
+chirp belongs to the frame that is open when its last sample is ingested, which gives its slot and period. The
 period's parity is the tile that its chirps are written to. There is no ready signal: the lane takes one sample
 in every cycle.
 
@@ -356,7 +357,8 @@ Network-on-chip ports
 ``noc_req_valid`` and ``noc_req_ready`` form a valid/ready handshake: a request transfers in a cycle in which both
 are high. The requester raises ``noc_req_valid`` without waiting for ``noc_req_ready``, and holds the request and
 its fields steady until it transfers. Each lane has a queue of four
-requests in the read merge, which frees an entry when it forwards the request to its lane. ``noc_req_ready`` is
+requests in the read merge, which frees an entry when it forwards the request to its lane. The number of requests
+that one lane takes while ``noc_rsp_ready`` is low is free, and at least four. ``noc_req_ready`` is
 a register, so its value in a cycle follows from the cycle before:
 
 .. list-table::
@@ -401,7 +403,8 @@ is served as single transfers. Every access to a register takes wait states whil
 (about 8 ``hclk`` cycles). IDLE and BUSY transfers get a zero-wait OKAY.
 
 Reads of an unused address inside a mapped range return zero and writes there are ignored, with OKAY. Fields
-marked RW1C clear the bits written as 1.
+marked RW1C clear the bits written as 1. Bits outside the listed fields read as zero, and writes to them are
+ignored.
 
 Top registers (byte offset):
 
@@ -437,17 +440,17 @@ Top registers (byte offset):
      - ``TILE_COUNT``
      - RO
      - 0
-     - Tiles completed in all eight lanes.
+     - Tiles completed in all eight lanes. [31:0], wrapping to zero.
    * - 0x014
      - ``FRAME_COUNT``
      - RO
      - 0
-     - Frames seen on lane 0's ingest (``ing_valid[0] & ing_frame_end[0]``).
+     - Frames seen on lane 0's ingest (``ing_valid[0] & ing_frame_end[0]``). [31:0], wrapping to zero.
    * - 0x018
      - ``CHIRP_COUNT``
      - RO
      - 0
-     - Chirps started on lane 0's ingest (``ing_valid[0] & ing_first[0]``).
+     - Chirps started on lane 0's ingest (``ing_valid[0] & ing_first[0]``). [31:0], wrapping to zero.
    * - 0x01C
      - ``ERROR_LANES``
      - RW1C
@@ -477,7 +480,7 @@ Lane registers (``cfg_addr``, word address):
      - ``LANE_STATUS``
      - RO
      - 0
-     - [0] tile 0 held. [1] tile 1 held. [2] tile 0 filling. [3] tile 1 filling. [4] current period dropped.
+     - [0] tile 0 held. [1] tile 1 held. [2] tile 0 filling. [3] tile 1 filling. [4] the period open at the writer is dropped (0 while no period is open).
        [31:16] frame count, low 16 bits.
    * - 0x002
      - ``ERROR_STATUS``
@@ -562,18 +565,21 @@ Resources shared inside a lane
 Resets
 ------
 
-``rst_n`` alone resets every register of the core domain: all lanes, the ingest registers, the read merge and
-its queues, the sequencer and the top's core registers. It does not reset the AHB-Lite slave, and it does not
-clear the window table or the corner-turn banks. Requests queued and responses in flight are discarded. The
-core logic leaves reset at the seventh rising edge of ``clk`` at which ``rst_n`` is high, or later while an access
-from the fabric is still requested. ``noc_req_ready`` rises in the first cycle in which the core is out of reset; ingest samples are
-read from that cycle on. A DMA request to a tile after a core reset returns an error response, because both
-tiles are free.
+``rst_n`` alone resets every register of the core domain: all lanes, the ingest registers, the read merge and its
+queues, the sequencer and the top's core registers. It does not reset the AHB-Lite slave, and it does not clear the
+window table or the corner-turn banks. Requests queued and responses in flight are discarded. The core logic leaves
+reset at the seventh rising edge of ``clk`` at which ``rst_n`` is high, or later while an access from the fabric is
+still requested. ``noc_req_ready`` rises in the first cycle in which the core is out of reset; ingest samples are
+read from that cycle on. ``noc_req_ready`` is first sampled high at the eighth rising edge of ``clk`` at which
+``rst_n`` is high (later while the hold applies), and ingest sampled at that edge is the first that is read. A DMA
+request to a tile after a core reset returns an error response, because both tiles are free.
 
-An AHB access to a core register while the core is in reset ends with a two-cycle ERROR response and has no
-effect. An access that was waiting for the core when ``rst_n`` fell ends with ERROR and no effect if the core
-had not performed it, and with OKAY if the core performed it before its reset began (the reset then clears the
-register). An access ends with ERROR exactly when it has no effect.
+An AHB access to a core register while the core is in reset ends with a two-cycle ERROR response and has no effect.
+The AHB-Lite slave sees the core leave reset through a two-stage synchronizer, so an access whose address phase
+comes within three ``hclk`` cycles after ``noc_req_ready`` rises may also end with ERROR, with no effect. An access
+that was waiting for the core when ``rst_n`` fell ends with ERROR and no effect if the core had not performed it,
+and with OKAY if the core performed it before its reset began (the reset then clears the register). An access ends
+with ERROR exactly when it has no effect.
 
 ``hresetn`` alone resets the AHB-Lite slave, the fabric side of the handshake and the interrupt outputs. It does
 not change any core register. An access in flight when ``hresetn`` falls is abandoned: a write may or may not
@@ -581,10 +587,12 @@ have reached its register, and it is never performed twice. After ``hresetn`` ri
 ``ahb_hreadyout`` low on the first access until the core side has finished any abandoned access; the access
 then completes normally.
 
-While ``rst_n`` is low the system takes no transfer on the NoC ports. The core's registers have synchronous
-resets only, so at power-up they hold no defined value until the reset reaches them, and ``noc_rsp_valid`` may
-be high in the first cycles; in mid-traffic a response still offered is discarded with the rest. In the same
-way ``irq_tile`` and ``irq_error`` have no defined level while ``hresetn`` is low at power-up.
+From the edge at which ``noc_req_ready`` falls until the core leaves reset, the system takes no transfer on the NoC
+ports, and ``noc_rsp_valid`` falls at that edge too. A request that transfers before that edge is discarded with
+the queues. The core's registers have synchronous resets only, so at power-up they hold no defined value until the
+reset reaches them, and ``noc_rsp_valid`` may be high in the first cycles; in mid-traffic a response still offered
+is discarded with the rest. In the same way ``irq_tile`` and ``irq_error`` have no defined level while ``hresetn``
+is low at power-up.
 
 The minimum pulse width of each reset is two cycles of its own clock. Both resets may be asserted at any time
 without regard to the other clock.

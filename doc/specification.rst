@@ -878,9 +878,10 @@ so K = 256 - F - 2G samples are kept, each leaving DC removal at ``r = d - mean`
     ``mean = ((256 - F) d + 128) >>> 8`` and ``|r| <= |F d| / 256 + 1/2``
 
 The window's coefficients are below 1, and bin 0 of the FFT output is the sum of its input divided by 256 with
-at most 1 LSB added by the rounding of the stages. So bin 0 in I and in Q is bounded by
+less than 4 LSB added by the rounding of the stages (up to 0.5 LSB in each of the eight). So bin 0 in I and in Q
+is bounded by
 
-    ``|bin 0| <= K |r| / 256 + 1``
+    ``|bin 0| <= K |r| / 256 + 4``
 
 For the case of 16 samples at +32767 with T = 30000, G = 7 and d = 0, the kept samples leave at 0 and bin 0 is
 at most 1 LSB. The base's mean rule gives a mean of 2048 for the same chirp and leaves the 226 kept samples at
