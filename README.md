@@ -19,19 +19,8 @@ slave and sequencer in the south strip, under the M8 and M9 supply mesh. The rou
 Status
 ------
 
-Issue 20 (three defects of both revisions) is mended on `main` and not yet signed off again: a lane
-access that races the core reset is answered OKAY exactly when the lane performed it (4cdcc2c), periods that
-no chirp reaches at the writer are each counted as dropped (8df18aa), and the hand-off SDC stands alone, one
-file per level, revision, mode and corner, checked port by port against the flow's constraints (c68eb3f).
-Each mend has a test that failed before it and passes after it (commit messages; lane and top benches of both
-revisions pass on a810939 in runs of the function checks only). A preliminary layout of 8df18aa's RTL (run
-pre1, not a closing run): flat setup +39.9 / +50.2 ps, insertion 566.6 / 574.9 ps and skew over all registers
-90.5 / 97.8 ps at base / final, requirement met but the final revision's skew is 2.2 ps from its limit; lane
-utilization final 55.93%. Its lane sign-off (pre-lane) failed gatesim on the lane bench's old reset check,
-mended in a810939, and the record (timed endpoints 32,574 against 31,930). The closing run
-(`make signoff SIGNOFF_FLAGS=--record`) at all four levels has not run on these commits, so release 1.0's
-verdicts below are of the layouts before the mends. Issue 21: nine of ten document corrections are in
-(aadb95f); the wait bound after the NoC ready table is not corrected yet.
+The RTL on `main` differs from the signed-off layouts below (release 1.0 and the runs named in this section)
+and has not been signed off again.
 
 Release 1.0 (below) is the signed-off design. Work towards release 1.1 is open on `main`: the lane's clock
 tree as a designed structure, its south pins clear of the supply straps, both revisions laid out again, and
