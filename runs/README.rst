@@ -573,3 +573,27 @@ over the core less the macros. Overflow, hold and DRC figures come with routing 
      - 26,948, 26,448, 28,571, 26,676
      -
      - ``lane_clock_structure.rst``; crossings 7 of 7 at both tops
+   * - pre1
+     - 8df18aa
+     - lane, top, final lane, final top
+     - final, flat timing; base lane sign-off (pre-lane)
+     - +39.9, +50.2 flat
+     - 0
+     - +7.6, +7.0 flat (FF)
+     -
+     -
+     -
+     - 55.93 final lane
+     - ``reset_race_and_empty_periods.rst``: pre-lane failed gatesim (the lane bench before a810939) and record
+   * - closing-4
+     - 18ce0d8, empty build folder
+     - lane, top, final lane, final top
+     - sign-off, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout; PASS at all four
+     - +50.7, +58.4, +30.4, +58.6; +39.9 and +50.2 flat
+     - 0
+     - +5.0, +8.1, +6.6, +8.1; +7.6 and +7.0 flat
+     - 0
+     - 0, 0, 0, 0
+     - 27,475, 26,767, 29,128, 26,767
+     - 52.80 lane, 55.93 final lane
+     - ``reset_race_and_empty_periods.rst``, ``signoff/``, README
