@@ -69,7 +69,7 @@ Clock
 ``clk`` enters at the southwest corner from the PLL and must be driven there with the clock's own edge. One tree
 from the pin clocks the top's registers and the lane pins; the lanes' own trees start at the middle of each
 lane's south edge. Insertion and skew over all ``clk`` registers of both levels, derated at SS, from the flat
-timing of the closing sign-off run named in the README (closing-3, commit b94445c):
+timing of the closing sign-off run named in the README (closing-4, commit 18ce0d8):
 
 .. list-table::
    :header-rows: 1
@@ -80,12 +80,12 @@ timing of the closing sign-off run named in the README (closing-3, commit b94445
      - Final
    * - Insertion, latest register
      - 600 ps
-     - 544.2 ps
-     - 549.2 ps
+     - 566.6 ps
+     - 574.9 ps
    * - Skew over all registers
      - 100 ps
-     - 82.1 ps
-     - 91.6 ps
+     - 90.5 ps
+     - 97.8 ps
 
 ``hclk`` is asynchronous to ``clk``, 400 MHz, with a tree of its own from the south edge.
 
@@ -137,7 +137,7 @@ VSS at (40 + 40i, 40 + 40j) um (``signoff/rfft_top.bumps.toml``, written from th
 
 The static IR limit is 3% for each rail, shared out as 2.5% to the top and 0.5% to each lane, since the drops add.
 
-Power and drop from the sign-off runs of closing-3 (commit b94445c); the power is an estimate, since the memories' power
+Power and drop from the sign-off runs of closing-4 (commit 18ce0d8); the power is an estimate, since the memories' power
 is their typical model's at every corner (``doc/specification.rst``, Power and supply grid).
 
 .. list-table::
@@ -147,13 +147,13 @@ is their typical model's at every corner (``doc/specification.rst``, Power and s
      - Base
      - Final
    * - Power at SS, 1.0 GHz, top (estimate)
-     - 538.1 mW
-     - 544.7 mW
+     - 539.2 mW
+     - 546.2 mW
    * - IR drop, worst rail, top
-     - 1.09%
-     - 1.10%
+     - 0.98%
+     - 0.99%
    * - IR drop, worst rail, lane
-     - 0.38%
+     - 0.37%
      - 0.37%
 
 Scan
@@ -192,18 +192,14 @@ Open items
 ----------
 
 The open items of each revision stand in ``signoff/pending`` with their figures and causes, and in the README.
-At this revision of the notes (closing-3, commit b94445c): both revisions are signed off at both levels. Open:
-the plan's clock budgets inside the met requirement (lane insertion from its pin 221.5 ps against 200 ps, lane
-skew 52.0 ps against 30 ps, lane pin spread 26.2 ps against 20 ps, lane port pairs 31.4 ps against 15 ps).
-Waived: one router marker in each lane revision, at the south pin ``cfg_wdata[2]`` (x 124.38 um), whose shape
-comes within 71.5 nm of the end of a 0.12 um VSS strap, against the technology LEF's 72 nm; the kit's DRC deck
-has no such rule (``runs/lane_router_marker.rst``). The marker lies inside the lane; the router of either top
-reports no marker at the lanes' pins.
-``signoff run --release`` passes at both levels of both revisions on closing-3's layouts and record, and these
-notes are part of release 1.0 (tag ``v1.0``; the README's Release section).
+At this revision of the notes (closing-4, commit 18ce0d8): both revisions are signed off at both levels. Open:
+the plan's clock budgets inside the met requirement (at the base, lane insertion from its pin 232.0 ps against
+200 ps, lane skew 57.9 ps against 30 ps, lane pin spread 28.9 ps against 20 ps, lane port pairs 33.9 ps against
+15 ps; at the final revision 241.0, 61.5, 28.8 and 34.1 ps). The final revision's skew over all registers is
+2.2 ps inside its limit. No router marker is waived: the lane's grid cuts a supply strap's end back where it
+came within the technology LEF's spacing of a south pin (one VSS strap end at ``cfg_wdata[2]``), with no pin
+moved (``runs/lane_router_marker.rst``).
 
-Since release 1.0 the lane's grid cuts a supply strap's end back where it comes within the technology LEF's
-spacing of a south pin (one VSS strap end at ``cfg_wdata[2]``, cut from 0.521 to 0.529 um), so the router leaves
-no marker in either lane revision and nothing is waived. No pin moves: outline and all 210 pins of both lane
-revisions equal release 1.0's base lane (``runs/lane_router_marker.rst``). These layouts are not released; a
-top integrated against release 1.0's views keeps them.
+These layouts are not released. Release 1.0 (tag ``v1.0``; the README's Release section) holds the layouts of
+closing-3, on which ``signoff run --release`` passes at both levels of both revisions, with one waived router
+marker in each lane revision; a top integrated against release 1.0's views keeps them.

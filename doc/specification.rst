@@ -658,15 +658,15 @@ loads at the ports are a ``BUFx4_ASAP7_75t_L`` and 4 fF at lane pins, and the sa
 edge.
 
 Top cell count. The plan first counted 14,000 cells for the top: the synthesized logic and registers alone.
-The placed and routed top holds nearly twice that. Placement adds about 6,400 repair buffers, most of them on
+The placed and routed top holds nearly twice that. Placement adds about 6,200 repair buffers, most of them on
 the ingest buses and read streams that cross the die through the channels, where a wire of 200 to 450 um
 needs buffering for slew and setup. The clock tree adds about 1,100 buffers for 8,000 registers spread over the
-strips, and the ECO stage about 340 more to balance the tree on extracted wires (``Clocks``). Hold repair adds
-about 2,600 buffers, most of them in the ingest and the read merge, on paths between the top's registers and the
+strips, and the ECO stage about 120 more to balance the tree on extracted wires (``Clocks``). Hold repair adds
+about 3,300 buffers, most of them in the ingest and the read merge, on paths between the top's registers and the
 lanes' port registers: the two ends share only the first part of the clock tree, the derates weigh against the
 short wire between them, and the lanes' port registers arrive a few ps after the lanes' mean that the top is
 balanced to. The plan's figure is now 27,000, within the limit of 28,000. Cells of the top by kind after each
-stage of the layout of the closing sign-off run (closing-3, commit b94445c), ``checks/cell_counts.py`` on the
+stage of the layout of the closing sign-off run (closing-4, commit 18ce0d8), ``checks/cell_counts.py`` on the
 stage netlists; the final revision's ECO adds none:
 
 .. list-table::
@@ -679,11 +679,11 @@ stage netlists; the final revision's ECO adds none:
      - Routing
      - ECO (final)
    * - Registers
-     - 7,896
-     - 7,896
-     - 7,896
-     - 7,896
-     - 7,896
+     - 7,901
+     - 7,901
+     - 7,901
+     - 7,901
+     - 7,901
    * - Clock gates
      - 176
      - 176
@@ -691,35 +691,35 @@ stage netlists; the final revision's ECO adds none:
      - 176
      - 176
    * - Logic
-     - 7,923
-     - 7,926
-     - 7,900
-     - 7,900
-     - 7,903
+     - 7,921
+     - 7,924
+     - 7,885
+     - 7,885
+     - 7,894
    * - Repair buffers
      -
-     - 6,426
-     - 6,419
-     - 6,393
-     - 6,304
+     - 6,164
+     - 6,415
+     - 6,383
+     - 6,272
    * - Hold buffers
      -
      -
-     - 972
-     - 2,227
-     - 2,627
+     - 1,325
+     - 2,692
+     - 3,288
    * - Clock buffers
      -
      -
-     - 1,104
-     - 1,104
-     - 1,442
+     - 1,120
+     - 1,120
+     - 1,236
    * - Total
-     - 15,995
-     - 22,424
-     - 24,467
-     - 25,696
-     - 26,348
+     - 15,998
+     - 22,165
+     - 24,822
+     - 26,157
+     - 26,767
 
 By unit in the final layout, with a buffer counted in the unit of the nearest named cell that it drives (or,
 failing that, that drives it):
@@ -736,61 +736,61 @@ failing that, that drives it):
      - Clock buffers
      - Total
    * - Read merge (``u_read_merge``)
-     - 6,294
+     - 6,295
      - 160
-     - 5,174
-     - 3,239
-     - 1,351
-     - 1,067
-     - 17,285
+     - 5,161
+     - 3,300
+     - 1,337
+     - 899
+     - 17,152
    * - Ingest (``u_ingest``)
-     - 598
+     - 597
      -
-     - 625
-     - 976
-     - 745
-     - 149
-     - 3,093
+     - 623
+     - 963
+     - 1,248
+     - 132
+     - 3,563
    * - Registers (``u_regs``)
-     - 706
+     - 713
      - 16
-     - 886
-     - 1,486
-     - 78
-     - 195
-     - 3,367
+     - 877
+     - 1,415
+     - 206
+     - 170
+     - 3,397
    * - Sequencer (``u_sequencer``)
      - 188
      -
-     - 998
-     - 81
-     - 6
+     - 1,001
+     - 76
+     - 17
      -
-     - 1,273
+     - 1,282
    * - AHB-Lite slave (``u_ahb``)
      - 92
      -
-     - 201
-     - 186
-     - 404
-     - 15
-     - 898
+     - 210
+     - 171
+     - 438
+     - 12
+     - 923
    * - Resets and synchronizers
-     - 18
+     - 16
      -
+     - 12
+     - 29
+     - 34
      - 15
-     - 22
-     - 38
-     - 7
-     - 100
+     - 106
    * - Ports and clock root
      -
      -
-     - 4
-     - 314
-     - 5
-     - 9
-     - 332
+     - 10
+     - 318
+     - 8
+     - 8
+     - 344
 
 Final revision
 --------------
