@@ -10,140 +10,88 @@ network-on-chip stream. The final revision adds time-domain interference excisio
 
 ![Routed top](doc/pictures/rfft_top_routed.png)
 
-The routed base top of run builder-2 (commit 5e6fa20; `make pictures`), as closing-3's of release 1.0 but for
-its lanes' strap cut and clock match: two columns of four lanes (217.08 x 101.52 um each)
-in a 510.84 x 461.16 um die, the ingest strip on the west, the read merge in the wider east strip, the AHB-Lite
-slave and sequencer in the south strip, under the M8 and M9 supply mesh. The routed lane is in
-`doc/pictures/rfft_lane_routed.png`.
+The routed base top of run closing-4 (commit 18ce0d8; drawn from its final DEF by `flow/picture.tcl`, as `make
+pictures` does): two columns of four lanes (217.08 x 101.52 um each) in a 510.84 x 461.16 um die, the ingest
+strip on the west, the read merge in the wider east strip, the AHB-Lite slave and sequencer in the south strip,
+under the M8 and M9 supply mesh. The routed lane is in `doc/pictures/rfft_lane_routed.png`.
 
 Status
 ------
 
-The RTL on `main` differs from the signed-off layouts below (release 1.0 and the runs named in this section)
-and has not been signed off again.
+Both revisions are signed off at both levels on `main`, in the closing run closing-4: `make -j3 signoff
+SIGNOFF_FLAGS=--record THREADS=6 SIGNOFF_THREADS=10` on a clean checkout of commit 18ce0d8 with an empty build
+folder (`runs/reset_race_and_empty_periods.rst`). The commits after 18ce0d8 change only documents, run records,
+the layout pictures and the figures that the run wrote to `runs/signoff.csv`. Its verdicts:
 
-Release 1.0 (below) is the signed-off design. Work towards release 1.1 is open on `main`: the lane's clock
-tree as a designed structure, its south pins clear of the supply straps, both revisions laid out again, and
-`make signoff` split into steps that run side by side. Where it stands:
-
-- Lane clock: five trunk structures from the pin to ten register clusters brought the lane's skew to 42 to
-  47 ps and its port pairs to about 21 ps, but left its insertion at 225 to 250 ps, and in one run put the
-  top's latest register at 604.8 ps, over the 600 ps limit. The builder's tree stays
-  (`runs/lane_clock_structure.rst`, which also reads where release 1.0's 221.5 ps and 52.0 ps come from, and
-  why the lane alone reads 27.8 ps by the sign-off's measure and 52.0 ps by the flat timing's). The
-  specification's Clocks section describes the tree and the trunk's figures, and the plan change had a review
-  of its own (`doc/design_review.rst`, Lane clock plan, CR-01 to CR-12).
-- Router markers: the lane's grid cuts one strap end clear of the south pin `cfg_wdata[2]`, with no pin moved
-  (outline and all 210 pins of both lane revisions equal release 1.0's base lane); 0 markers at all four levels
-  and no waiver left (`runs/lane_router_marker.rst`).
-- Faults of the flow found and mended: the scan reorder could leave a functional load, such as the reset
-  synchroniser's fanout, on a chain's new end, and the scan shift check failed a good chain through a clock
-  inverter; parasitics were read for the slow corner only in sessions with both corners, which hid a 2.8 ps
-  hold miss at FF in the top; the final lane's clock match compared figures biased by the pin's driver
-  (`runs/lane_clock_structure.rst`).
-- Run builder-2 (the layouts of 5e6fa20, built at 6 threads): the final lane's clock arrival against the base's
-  -1.87 ps on the mean and +4.31 ps at the port registers (5 ps); flat timing insertion 554.1 / 554.2 ps and
-  skew over all registers 93.1 / 94.5 ps at base / final (requirement met); lane insertion 218.1 ps, lane skew
-  52.5 ps, lane pins 23.7 ps and port pairs 22.6 ps at the base: the plan's budgets still miss
-  (`signoff/pending`). Scan shift, reset, router markers and the final top's frozen check pass.
-- Sign-off on `main`: run trial-2 (0f53bb0, builder-1, whose lanes differ from builder-2's in the root cell and
-  the final lane's match) signed off both lanes, SIGNOFF PASS rfft_lane (29 passed) and rfft_lane_final (30
-  passed), not recorded; its top runs were stopped for trial-3, a clean checkout of 5e6fa20 with an empty build
-  folder (`make -j3 signoff THREADS=6 SIGNOFF_THREADS=10`, without `--record`). trial-3 wrote builder-2's
-  four final DEF files byte for byte, and signed off both lanes: SIGNOFF PASS rfft_lane (29
-  passed) and SIGNOFF PASS rfft_lane_final (30 passed), each with its record check against closing-3's record
-  passed (excerpts in `runs/signoff/trial3.txt`). Its project checks: scan shift and reset, abstract pins, bump
-  plan, router markers with no waiver, the final top's frozen check and FR-02's arrival pass; the flat timing
-  fails on the 14 budget misses at each revision, as in closing-3. Its base top failed one check: SIGNOFF FAIL
-  rfft_top, 29 passed, failed crossings (6 of 7), since the scan reorder had ended chain 34 on a synchroniser's
-  first stage (`u_interrupt_sync.first_stage[0]`, whose second load was then `scan_out[34]`). Its final top's
-  run, on the same chain, was stopped.
-- Builder-3 (0e41a6f): the reorder never ends a chain on a synchroniser's first stage. The lanes' layouts are
-  builder-2's byte for byte, and the rebuilt tops pass the crossings check (`signoff run --only crossings`,
-  7 of 7 at both revisions), scan shift (35 of 35 chains), reset, router markers and the final top's frozen
-  check (0 cells moved, 138 resized, 228 added). Flat timing, base / final: setup +22.3 / +23.0 ps, hold at FF
-  +5.0 / +5.0 ps, insertion 553.8 / 553.8 ps, skew over all registers 92.3 / 93.7 ps; lane insertion 218.1 ps,
-  lane skew 52.5 ps, lane pins 26.1 ps and port pairs 23.2 ps at the base. Run b3-top, the base top's
-  sign-off alone in a build folder that held no lane run: SIGNOFF FAIL rfft_top, 28 passed, crossings among
-  them; failed levels (no run of the lane's own had judged that build's lane GDS, which `make signoff` runs
-  first) and record against closing-3's figures (setup slack 24.9 ps against 45.5 ps, 20 ps allowed; power
-  8.9 mW against 538.1 mW, the lanes counted by their Liberty alone, as the run's note says, with no lane run there). Excerpts in `runs/signoff/trial3.txt`. The base top's setup slack
-  is thinner than release 1.0's, and the next closing run writes a new record.
-- `make signoff` from an empty build folder: trial-3's layouts and checks ended within 16 minutes, while the lane
-  runs went on (808 s and 605 s), and its base top's run took 2,897 s, on 15 cores (`-j3`, 6 layout threads,
-  10 sign-off threads). With the final top's run of about the same length, the whole target takes about two
-  hours. Whether `SIGNOFF_THREADS` changes any figure was not compared. The closing run and the release runs
-  of 1.1 have not run.
-
-Closing-3: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit b94445c, with the build folder
-of the run before it (closing-2, cd8fd06), from which make redid every stage whose inputs had changed. Its
-verdicts:
-
-    SIGNOFF PASS rfft_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS rfft_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    SIGNOFF PASS rfft_lane_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rfft_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rfft_lane_final: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rfft_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS rfft_top_final: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-Both revisions are signed off at both levels. The run wrote the figures to `runs/signoff.csv`, so its record check reads "not compared";
-`signoff run --release`, which compares with that record, passes at both levels of both revisions (see
-Release).
+The lock check found no reference copy of the locked limits beside the clean checkout when the first three runs
+started (it was given before the final top's run); `signoff run --only lock` on the same checkout passed at the
+lane, the final lane and the base top. The record check reads "not compared" in a run that writes the record.
+Excerpts of the reports are in `runs/signoff/`.
 
-The project's checks of the run pass: scan shift (4 of 4 lane chains, 35 of 35 top chains), four-state reset
-(7 of 7, 6 of 6), the lane abstract's check (and its self-test on the layout tool's abstract), the bump plan
-against the routed top, flat timing against the requirement at both revisions, utilization (52.00% base, 54.71%
-final against the plan's 56% +-2), SLVT share, channels, taps, memory power, the final lane's clock arrival
-against the base's (+3.03 ps mean, +4.11 ps at the port registers, within 5 ps) and the final top's frozen
-comparison (outline, 0 of 766 pins, 0 cells moved, removed, resized or added). The flat timing target fails on
-the plan's budgets inside the met requirement, so `make signoff` ends with an error; that item is open below.
+The project's checks of the run pass: scan shift (4 of 4 lane chains, 35 of 35 top chains), four-state reset (7
+of 7, 6 of 6 control outputs), the lane abstract's check, the bump plan against the routed top, the router's
+markers (0 in each of the four final databases, no waiver), the hand-off SDCs against the flow's constraints (24
+of 24, within 0.0009 ps), the final top against the base (outline, 0 of 766 pins, 0 cells moved, removed,
+resized or added), the final lane's clock arrival against the base's (+3.60 ps mean, +0.20 ps at the port
+registers, within 5 ps), flat timing against the requirement at both revisions, utilization, SLVT share,
+channels, taps and memory power. The flat timing misses the plan's budgets inside the met requirement, so
+`make signoff` ends with an error; that item is open below.
 
-Closing-3's layouts are what make builds from the committed files alone: `make handoff handoff-final` on a
-clean checkout with an empty build folder (run rebuild-1, on 7ac5d3f) wrote the same final databases and the same
-hand-off views, byte for byte apart from the GDS files' date fields (`runs/rebuild.rst`).
+These layouts are not released: `signoff run --release` has not run on them, and release 1.0 (below) stays the
+released design. Against release 1.0, `main` holds:
 
-What changed since closing-1 (505c42c): the lane abstract gives each pin the lane's own wire and closes the cut
-layers over the lane (1,422 end-of-line markers at the base top and 1,206 at the final top gone, and the two V4
-markers of closing-2 with them, `runs/lane_abstract.rst`), and the final top's ECO ties the supply pins of the
-cells it places.
+- A lane access that races the core reset ends with OKAY exactly when the lane performed it (specification,
+  Lane registers and Resets; interface, Resets).
+- Each tile period that no chirp reaches at the writer is counted as dropped (interface, Ingest).
+- A hand-off SDC for each level, revision, mode and corner that loads on its own, with the port references as
+  numbers (`doc/integration.rst`, Constraints), checked against the flow's constraints by `make
+  check-handoff-sdc`.
+- The lane's grid cuts one strap end clear of the south pin `cfg_wdata[2]`, with no pin moved, so no router
+  marker is waived (`runs/lane_router_marker.rst`).
+- The scan reorder never ends a chain on a synchroniser's first stage; the flow reads parasitics for each corner
+  in sessions with two; the final lane's clock match was redone (`runs/lane_clock_structure.rst`).
+- `make signoff` in steps that run side by side (`mk/signoff.mk`).
+- Bench cases against surviving mutants (`runs/lane_mutants.rst`, `runs/top_mutants.rst`).
 
-RTL freeze of the base: commit 6852afb. The lane outline is 4,020 sites by 376 rows (217.08 x 101.52 um), the
-top 510.84 x 461.16 um, both held by the locked limits.
+The lane keeps the tree builder's clock tree; five trunk structures that were tried are recorded in
+`runs/lane_clock_structure.rst`, and the specification's Clocks section describes the tree.
 
-The figures below come from closing-3 (commit b94445c) unless a row names another run. Excerpts of its reports
-are in `runs/signoff/`, its figures in `runs/signoff.csv`, and the records of the runs that decided something in
-`runs/`.
+RTL freeze of the base: commit 6852afb; the mends above change the RTL of both revisions since. The lane outline
+is 4,020 sites by 376 rows (217.08 x 101.52 um), the top 510.84 x 461.16 um, both held by the locked limits.
+
+The figures below come from closing-4 (commit 18ce0d8) unless a row names another run. Its figures are in
+`runs/signoff.csv`, and the records of the runs that decided something in `runs/`.
 
 Open:
 
-- The plan's clock budgets inside the met requirement (`signoff/pending`, row flat_timing): lane insertion from
-  its pin 221.5 ps (200), lane skew 52.0 ps (30), lane pin spread 26.2 ps derated (20), lane port pairs 31.4 ps
-  (15). The lane's own tree sets the first two; the structures tried are in `runs/clock_structure.rst`.
-- Waived for release 1.0: one router marker in each lane revision (so eight in each merged top), M5 spacing
-  between the south pin cfg_wdata[2] and the end of a 0.12 um VSS strap, 71.5 nm corner to corner against the
-  technology LEF's 72 nm beside a wide wire. The kit's DRC deck has no spacing rule for wide M5, and the shapes
-  are wider apart than its 24 nm and 40 nm. The cause is the south pins' strap keep-out, which sits half a
-  strap east of the straps. Mended on `main` by cutting the strap's end, with no pin moved; the waiver is gone,
-  and the mended layouts are not yet released (`runs/lane_router_marker.rst`).
+- The plan's clock budgets inside the met requirement (`signoff/pending`, row flat_timing): at the base lane
+  insertion from its pin 232.0 ps (200), lane skew 57.9 ps (30), lane pin spread 28.9 ps (20), lane port pairs
+  33.9 ps (15); at the final revision 241.0, 61.5, 28.8 and 34.1 ps. The final revision's skew over all
+  registers, 97.8 ps, is 2.2 ps inside the requirement's 100 ps.
 
-Known limits of the sign-off evidence, from the reports of closing-3 (`runs/signoff/`) unless named:
+Known limits of the sign-off evidence, from closing-4's reports:
 
 - DRC: the command's deck runs on a sample of windows each run (489 of 2,444 at the top, 49 of 242 at the
   lane) and does not judge markers in the rules that the kit's own blocks break too; its routing check also
-  takes sampled tiles. The router's own check covers each whole layout: 0 markers at both tops, 1 at each lane
-  (the waived marker above); 0 at all four levels on `main` (trial-3).
+  takes sampled tiles. The router's own check covers each whole layout: 0 markers at all four levels.
 - LVS: the kit has no LVS deck; the command traces metal and vias to the cells' pins and extracts no devices,
   and at the top it traces the lanes to their pins only.
 - Memories: the memory models' timing views are typical only, so memory paths, memory power and IR drop are
   estimates (marked in `doc/integration.rst`).
-- Equivalence is compared with scan_en = 0 only; at the lane 34 of 23,448 compare points (the window product)
+- Equivalence is compared with scan_en = 0 only; at the lane 34 of 23,931 compare points (the window product)
   rest on 20,000 random cycles, not a proof.
 - IR drop is static with ideal supplies; power activity comes from a run without cell delays (no glitch power);
   one set of RC rules serves the slow and the fast corner.
-- Mutants that survive the benches are listed in the reports (base lane 6, base top 4, final lane 6, final top 6,
-  some the same mutant at both revisions). Since release 1.0 the lane bench catches two of the lane's; three
-  more change no lane port (read from the RTL and shown on mutated copies, not proved), and the saturating
-  dropped-tiles counter is out of the bench's reach (`runs/lane_mutants.rst`). The final top bench catches its
-  two excision survivors, and the tops' four others change no top port (read from the RTL, not proved or run
-  on mutated copies; `runs/top_mutants.rst`).
+- Mutants that survive the benches are listed in the reports (base lane 3 of 30 and 1 of 20 control, base top 2
+  and 1, final lane 4 and 0, final top 2 and 2); each is read in `runs/lane_mutants.rst`,
+  `runs/top_mutants.rst` or `runs/reset_race_and_empty_periods.rst`, none proved.
+- The wait bound of a request to a full lane (interface, Network-on-chip ports) rests on simulation and a
+  reading of the RTL, not a proof.
 
 Release
 -------
@@ -159,7 +107,7 @@ the specification, the interface document, the design review's findings, and the
 `signoff/`. The base revision is for the sample tapeout and the final revision for the production stepping.
 
 Its bars are `signoff run --release` at each level and revision, on closing-3's layouts and against closing-3's
-record; all four pass, each with its record check passed (excerpts in `runs/signoff/release.txt`):
+record (`runs/signoff.csv` at `v1.0`; on `main` that file holds closing-4's); all four pass, each with its record check passed (excerpts in `runs/signoff/release.txt`):
 
 | Level | Revision | `--release` verdict | Run |
 |---|---|---|---|
@@ -169,15 +117,11 @@ record; all four pass, each with its record check passed (excerpts in `runs/sign
 | rfft_top | final | SIGNOFF PASS rfft_top_final: 31 passed; not applicable: antenna, rebuilt, faults | rfft_top_final_release, on 30b3f31 (frozen 4 of 4, record 16 of 16) |
 
 Every revision and level is signed off. Open at the release: the plan's clock budgets inside the met clock
-requirement (`signoff/pending`, row flat_timing), and the waived router marker in each lane revision (see
-Status).
+requirement (`signoff/pending`, row flat_timing), and the waived router marker in each lane revision
+(`runs/lane_router_marker.rst`).
 
-Since release 1.0, `main` adds checks and tests (the router markers of the four final databases held to
-`checks/router_waivers.tsv`, lane and final top bench cases against surviving mutants, `runs/lane_mutants.rst`,
-`runs/top_mutants.rst`), and lays both revisions out again: the lane's strap end cut clear of its south pin,
-the scan reorder and the parasitics of two corners mended, the final lane's clock match redone, and
-`make signoff` split into steps (Status). The RTL, the benches and the locked limits do not change. These
-layouts are not released; `git checkout v1.0` and `make handoff handoff-final` build release 1.0's.
+`main` differs from release 1.0 as listed under Status; its layouts are signed off (closing-4) and not released.
+`git checkout v1.0` and `make handoff handoff-final` build release 1.0's.
 
 Targets against results
 -----------------------
@@ -187,25 +131,26 @@ parasitics. Whole-design figures come from the project's flat timing and figure 
 
 | Target | Limit | Lane | Top | Whole design | Run |
 |---|---|---|---|---|---|
-| Core clock, setup WNS | 1.0 GHz, >= 0 ps | +56.5 ps | +45.5 ps | +37.9 ps flat | closing-3, sign-off and flat timing |
-| Hold WNS (FF) | >= 0 ps | +6.3 ps | +4.0 ps | +5.3 ps flat | closing-3 |
-| Clock insertion, derated | <= 600 ps (200 lane, 360 top) | 206.2 ps alone, 221.5 ps in the top | 319.8 ps to the lane pins | 544.2 ps | closing-3, flat timing |
-| Clock skew, derated | <= 100 ps (30 lane, 20 lane pins) | 27.8 ps alone, 52.0 ps in the top | lane pins 26.2 ps | 82.1 ps | closing-3, flat timing |
-| Port register pairs across a lane edge | 15 ps (budget) | | | 31.4 ps worst, 663 of 1,520 over | closing-3, flat timing |
-| Utilization, routed lane | 52% (base) | 52.00% | | | closing-3, `make figures` |
-| Cells placed | 48,000 lane, 28,000 top (limits) | 27,253 | 26,348 | 244,372 | closing-3 |
+| Core clock, setup WNS | 1.0 GHz, >= 0 ps | +50.7 ps | +58.4 ps | +39.9 ps flat | closing-4, sign-off and flat timing |
+| Hold WNS (FF) | >= 0 ps | +5.0 ps | +8.1 ps | +7.6 ps flat | closing-4 |
+| Clock insertion, derated | <= 600 ps (200 lane, 360 top) | 221.2 ps alone, 232.0 ps in the top | 334.7 ps to the lane pins | 566.6 ps | closing-4, flat timing |
+| Clock skew, derated | <= 100 ps (30 lane, 20 lane pins) | 27.9 ps alone, 57.9 ps in the top | lane pins 28.9 ps | 90.5 ps | closing-4, flat timing |
+| Port register pairs across a lane edge | 15 ps (budget) | | | 33.9 ps worst, 849 of 1,520 over | closing-4, flat timing |
+| Utilization, routed lane | 52% (base) | 52.80% | | | closing-4, `checks/design_figures.py` |
+| Cells placed | 48,000 lane, 28,000 top (limits) | 27,475 | 26,767 | 246,567 | closing-4 |
 | SRAM macros | 13 a lane, 104 in all | 13 | 8 lanes | 104 | floorplan |
-| SLVT share of cells | <= 25% | 5.98% | 8.15% | 6.21% | closing-3, `make figures` |
-| Channels between lanes | <= 12 um | | 11.592 um, 11.952 um | | closing-3, `make figures` |
-| Static IR drop | <= 3% (0.5% lane, 2.5% top) | 0.38% | 1.09% | | closing-3 |
-| Power at 1.0 GHz, workload | memories at least at the specification's figures | 66.1 mW, 51.6 mW of it memories | 538.1 mW, 528.7 mW of it the lanes | | closing-3 |
-| Sustained workload, samples per 1,000 cycles per lane | 1000 | | 1000 | | closing-3, top bench |
-| Mutants | 85% general, 70% control | 86.7%, 90% (90%, 95% with the bench of e29f8f8, run mutants-lane) | 93.3%, 90% | | closing-3; `runs/lane_mutants.rst` |
-| Coverage, lines / branches | sign-off | 99.3% / 98.9% | 99.1% / 98.3% | | closing-3 |
-| DRC, LVS | no error | 0 DRC, LVS pass | 0 DRC (2 in closing-2, before the closed cut layers), LVS pass | | closing-3 |
-| Router markers (sign-off routing check, sampled tiles) | none | 0 | 0 (1,422 in closing-1, before the abstract's fix) | | closing-3 |
-| Router markers (the router's check of the whole layout) | none | 1, waived (`runs/lane_router_marker.rst`) | 0 | | closing-3's databases, logs read in rebuild-1 |
-| Scan shift, four-state reset | every chain, every control output | 4 of 4 chains, 7 of 7 outputs | 35 of 35 chains, 6 of 6 outputs | | closing-3, `make check-*` |
+| SLVT share of cells | <= 25% | 5.29% | 5.57% | 5.32% | closing-4, `checks/design_figures.py` |
+| Channels between lanes | <= 12 um | | 11.592 um, 11.952 um | | closing-4, `checks/design_figures.py` |
+| Static IR drop | <= 3% (0.5% lane, 2.5% top) | 0.37% | 0.98% | | closing-4 |
+| Power at 1.0 GHz, workload | memories at least at the specification's figures | 66.3 mW, 51.6 mW of it memories | 539.2 mW, 530.3 mW of it the lanes | | closing-4 |
+| Sustained workload, samples per 1,000 cycles per lane | 1000 | | 1000 | | closing-4, top bench |
+| Mutants | 85% general, 70% control | 90.0%, 95.0% | 93.3%, 95.0% | | closing-4; `runs/lane_mutants.rst`, `runs/top_mutants.rst` |
+| Coverage, lines / branches | sign-off | 99.3% / 98.6% | 99.1% / 98.1% | | closing-4 |
+| DRC, LVS | no error | 0 DRC, LVS pass | 0 DRC, LVS pass | | closing-4 |
+| Router markers (sign-off routing check, sampled tiles) | none | 0 | 0 | | closing-4 |
+| Router markers (the router's check of the whole layout) | none | 0, no waiver | 0 | | closing-4, `make check-router-markers` |
+| Scan shift, four-state reset | every chain, every control output | 4 of 4 chains, 7 of 7 outputs | 35 of 35 chains, 6 of 6 outputs | | closing-4, `make check-*` |
+| Hand-off SDC against the flow's constraints | every port within 0.1 ps | 12 of 12 files | 12 of 12 files | largest difference 0.0009 ps | closing-4, `make check-handoff-sdc` |
 | Protocol models | no error | tile ownership: 3.9 M states | handshake: 4.3 M states | | `make model` (143bf68) |
 | FFT SQNR, full-scale tone | stated in the specification | 62.1 dB | | | `python3 model/rfft_model.py` |
 
@@ -213,20 +158,20 @@ The final revision:
 
 | Target | Limit | Final lane | Final top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | closing-3 |
-| Outline, pins, pin order against the base (frozen) | no change | 0, 0, 0 changes | outline, 0 of 766 pins, pin order and placement unchanged; 0 cells moved, removed, resized or added | closing-3, sign-off frozen check and `make check-top-final-frozen` |
-| Clock arrival against the base lane (FR-02) | within 5 ps | mean +3.03 ps, port registers +4.11 ps | | closing-3, `make check-lane-clock-final` |
-| Clock insertion, skew over all registers | 600 ps, 100 ps | | 549.2 ps, 91.6 ps (flat timing of both levels) | closing-3, flat timing |
-| Core clock, setup WNS / hold WNS (FF) | >= 0 ps | +49.0 ps / +6.8 ps | +46.4 ps / +4.0 ps; +36.3 ps / +5.3 ps flat | closing-3 |
-| Utilization, routed lane (project's script) | the plan's 56% | 54.71% | | closing-3, `checks/design_figures.py` |
-| Cells placed | 48,000 lane, 28,000 top (limits) | 28,642 (base 27,253) | 26,348 (the ECO adds none) | closing-3 |
-| Power at 1.0 GHz, workload, with excision | memories at least at the specification's figures | 66.9 mW, 51.6 mW of it memories | 544.7 mW, 535.2 mW of it the lanes | closing-3 |
-| Static IR drop | 0.5% lane, 2.5% top | 0.37% | 1.10% | closing-3 |
-| Mutants | 85% general, 70% control | 86.7%, 90% (86.7%, 95% with the bench of e29f8f8, run mutants-lane-final) | 90.0%, 85% (93.3%, 90% with the bench of a2e9f11, run mutants-top-final) | closing-3; `runs/lane_mutants.rst`, `runs/top_mutants.rst` |
-| Coverage, lines / branches | sign-off | 99.4% / 99.1% | 99.2% / 98.5% | closing-3 |
-| DRC, LVS, router markers (sign-off) | none | 0, pass, 0 | 0, pass, 0 | closing-3 |
-| Router markers (the router's whole layout) | none | 1, waived, as at the base lane | 0 | closing-3's databases, rebuild-1 |
-| Sustained workload | 1000 per 1,000 cycles | | 1000, with interference bursts that the threshold flags | closing-3, top bench |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | closing-4 |
+| Outline, pins, pin order against the base (frozen) | no change | 0, 0, 0 changes | outline, 0 of 766 pins, pin order and placement unchanged; 0 cells moved, removed, resized or added | closing-4, sign-off frozen check and `make check-top-final-frozen` |
+| Clock arrival against the base lane (FR-02) | within 5 ps | mean +3.60 ps, port registers +0.20 ps | | closing-4, `make check-lane-clock-final` |
+| Clock insertion, skew over all registers | 600 ps, 100 ps | | 574.9 ps, 97.8 ps (flat timing of both levels) | closing-4, flat timing |
+| Core clock, setup WNS / hold WNS (FF) | >= 0 ps | +30.4 ps / +6.6 ps | +58.6 ps / +8.1 ps; +50.2 ps / +7.0 ps flat | closing-4 |
+| Utilization, routed lane (project's script) | the plan's 56% | 55.93% | | closing-4, `checks/design_figures.py` |
+| Cells placed | 48,000 lane, 28,000 top (limits) | 29,128 (base 27,475) | 26,767 (the ECO adds none) | closing-4 |
+| Power at 1.0 GHz, workload, with excision | memories at least at the specification's figures | 67.1 mW, 51.6 mW of it memories | 546.2 mW, 537.2 mW of it the lanes | closing-4 |
+| Static IR drop | 0.5% lane, 2.5% top | 0.37% | 0.99% | closing-4 |
+| Mutants | 85% general, 70% control | 86.7%, 100% | 93.3%, 90.0% | closing-4; `runs/reset_race_and_empty_periods.rst` |
+| Coverage, lines / branches | sign-off | 99.4% / 98.8% | 99.2% / 98.3% | closing-4 |
+| DRC, LVS, router markers (sign-off) | none | 0, pass, 0 | 0, pass, 0 | closing-4 |
+| Router markers (the router's whole layout) | none | 0 | 0 | closing-4, `make check-router-markers` |
+| Sustained workload | 1000 per 1,000 cycles | | 1000, with interference bursts that the threshold flags | closing-4, top bench |
 
 Documents
 ---------
