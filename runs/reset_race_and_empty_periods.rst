@@ -197,19 +197,21 @@ Weaknesses found
 - The final lane's mutant 12 (``u_excise.held_meta[14]``, the channel's upper bit, output inverted) survives.
   Read from the RTL: an inverted output of a register that holds its value turns it over every cycle, and the
   description is used exactly six edges after it is loaded, so it reaches the window unchanged unless two first
-  samples come within six cycles. Not proved, and not run on a mutated copy.
+  samples come within six cycles. DC removal sends each chirp or flush as a read-out of exactly 256 cycles
+  (``rfft_dc_remove.sv``, read side), so first samples reach the excision unit at least 256 cycles apart and
+  the change cannot show. Not proved, and not run on a mutated copy.
 - The base lane's control mutant 109 (``rfft_fft.sv:240``, ``meta_entry`` loaded at every valid sample instead of
   the first) survives. Read from the RTL: the frame description arrives with the first sample and holds its
   value until the next, so the change shows only where the next chirp's first sample reaches the FFT before the
-  stage emits the chirp's position 0 (input position 128), that is after a chirp cut short below 128 samples,
-  whose period is dropped. Not proved, and not run on a mutated copy.
+  stage emits the chirp's position 0 (input position 128). First samples leave DC removal at least 256 cycles
+  apart, as above, so that does not happen. Not proved, and not run on a mutated copy.
 - The final top's control mutant 108 (``rfft_top_read_port.sv:236``, the ``~rst_n`` term of lane 5's gather-slot
   clock enable held off) survives. Read from the RTL: the term clocks the slots in reset, and a slot's data
   reaches no output until a beat of a later response overwrites it and its word is marked full. Not proved,
   and not run on a mutated copy.
-- The top's mutant 20 (21 in the final top's draw) survives as before (argument in the message of b0b544d). The lanes' mutants 1, 3 and 19
-  (4 and 20 in the final lane's draw) are the equivalent survivors of ``lane_mutants.rst``; the top's 14 (15)
-  and 90 are those of ``top_mutants.rst``.
+- The top's mutant 20 (21 in the final top's draw) survives as before (argument in the message of b0b544d).
+  The lanes' mutants 1, 3 and 19 (4 and 20 in the final lane's draw) are the equivalent survivors of
+  ``lane_mutants.rst``; the top's 14 (15) and 90 are those of ``top_mutants.rst``.
 - The lane race sweep (a810939) runs with ingest idle, so a window access that waits a cycle for a stream read is
   not raced against the reset.
 - The hand-off SDC check times the delivered SPEF, not the sign-off's own extraction.
