@@ -597,3 +597,15 @@ over the core less the macros. Overflow, hold and DRC figures come with routing 
      - 27,475, 26,767, 29,128, 26,767
      - 52.80 lane, 55.93 final lane
      - ``reset_race_and_empty_periods.rst``, ``signoff/``, README
+   * - rel4-lane, rel4-lane-final, rel4-top, rel4-top-final
+     - 18ce0d8, closing-4's build folder
+     - lane, final lane, top, final top
+     - ``signoff run --release`` against closing-4's record; PASS at all four
+     - as closing-4
+     - 0
+     - as closing-4
+     - 0
+     - 0, 0, 0, 0
+     - as closing-4
+     -
+     - ``reset_race_and_empty_periods.rst``, ``signoff/release_closing4.txt``

@@ -97,6 +97,15 @@ whole; channels 11.592 and 11.952 um; taps; memory power. The flat timing meets 
 revisions and misses 14 of the plan's budgets at each (``signoff/pending``, row flat_timing), so ``make
 signoff`` ends with an error.
 
+Release bars
+------------
+
+``signoff run signoff/<level>.toml --release -j 10`` at each level, one after the other, in closing-4's checkout and
+against the record that closing-4 wrote (runs rel4-lane, rel4-lane-final, rel4-top and rel4-top-final; 8, 8, 37
+and 37 minutes): SIGNOFF PASS at all four, 29, 30, 30 and 31 passed, each with its lock and record checks passed
+(record 14 of 14 at the lanes, 16 of 16 at the tops) and the final revisions' frozen checks (3 of 3, 4 of 4).
+Excerpts in ``runs/signoff/release_closing4.txt``. No release is tagged from these layouts.
+
 Flat timing, func mode, against builder-3 (0e41a6f, the last layouts before the mends):
 
 .. list-table::
