@@ -375,8 +375,10 @@ a register, so its value in a cycle follows from the cycle before:
 
 While a lane's queue is full, a request to another lane therefore waits one cycle, and a request to the full
 lane waits until the lane forwards one (the read merge forwards to a lane in groups of up to four, each once the
-lane's own queue has emptied, so with ``noc_rsp_ready`` high a request to the full lane waits up to 15 cycles, and
-one cycle more for each word of another lane that leaves meanwhile).
+lane's own queue has emptied; while ``noc_rsp_ready`` is low a lane answers up to four requests into its response
+buffer, and its queue empties only after those vectors have left, so with ``noc_rsp_ready`` high a request to the
+full lane waits up to 21 cycles, or up to 15 once ``noc_rsp_ready`` has been high for ten cycles, and one cycle
+more for each word of another lane that leaves meanwhile).
 
 Each response is one word: the Doppler vector, the lane and tag of its request, and the error flag. Responses of
 one lane leave in the order of its requests. The order between lanes is free. The read merge takes complete words
