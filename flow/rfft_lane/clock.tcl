@@ -32,6 +32,10 @@ if {$clock_structure eq "trunk"} {
     -max_skew $clock_skew_aim -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter
 } else {
+  # the RTL's clock gates in the tree's flavour and size
+  foreach gate [instances_of ICG*] {
+    replace_cell [$gate getName] $clock_gate_cell
+  }
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_aim \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
   [[ord::get_db_block] findInst clkbuf_0_clk] rename clk_root

@@ -62,15 +62,20 @@ set pin_depth 0.468
 # scan
 set scan_chains 4
 
-# Clock tree in SLVT buffers from the pin at the middle of the south edge. LVT buffers gave 254 to 260 ps of
-# insertion, SLVT 267 ps derated with a skew aim of 20 ps, and 249 ps with 40, which lets the builder drop a level.
+# Clock tree in SLVT buffers from the pin at the middle of the south edge (LVT buffers gave 254 to 260 ps of
+# insertion). The builder keeps 32 to 35 ps of its skew limit back for routing, so a limit of 20 ps has it buy the
+# tree's own skew with latency: on the lane of the reset-race and empty-period mends it put the root 55 um from
+# the pin and delay stages on the east branch, 28 ps more insertion at the clock stage. The limit is the plan's
+# lane skew budget. The RTL's clock gates (ICGx1, RVT) were the slowest stage of the tree, with the lane's latest
+# registers behind them; the tree takes them as the cell below.
 set min_clock_layer M4
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_macro_buffer BUFx12f_ASAP7_75t_SL
 set clock_macro_levels 3
 set clock_wire_layer M5
-set clock_skew_aim 20
+set clock_skew_aim 30
+set clock_gate_cell ICGx2_ASAP7_75t_SL
 set clock_cluster_size 32
 set clock_cluster_diameter 40
 

@@ -138,3 +138,39 @@ proc balance_top_leaves {master half_step percentile rounds {floor 0}} {
     if {!$delayed} break
   }
 }
+
+# The delay stages move a lane pin in steps of one stage, so the pins stay up to the tolerance apart. Each lane
+# pin earlier than the latest by more than the trim tolerance then gets, for the stage that drives it, the one
+# of the given cells that brings its arrival nearest to the latest pin's, among those that keep the pin's slew
+# within the limit.
+proc trim_lane_pins {masters tolerance slew_limit} {
+  set arrivals [dict create]
+  foreach lane [instances_of rfft_lane] {
+    dict set arrivals [$lane getName] [get_property [get_pins [$lane getName]/clk] arrival_max_rise]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set trimmed {}
+  foreach lane [instances_of rfft_lane] {
+    set name [$lane getName]
+    if {$latest - [dict get $arrivals $name] <= $tolerance} continue
+    set driver [[[$lane findITerm clk] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_${name}_delay_* [[$driver getInst] getName]]} continue
+    set stage [[$driver getInst] getName]
+    set pin [get_pins $name/clk]
+    set best [[[$driver getInst] getMaster] getName]
+    set best_error [expr {abs($latest - [dict get $arrivals $name])}]
+    foreach master $masters {
+      replace_cell $stage $master
+      set arrival [get_property $pin arrival_max_rise]
+      set slew [get_property $pin slew_max_rise]
+      if {$slew <= $slew_limit && abs($latest - $arrival) < $best_error} {
+        set best $master
+        set best_error [expr {abs($latest - $arrival)}]
+      }
+    }
+    replace_cell $stage $best
+    lappend trimmed "$name $best"
+  }
+  puts [format "clk: lane pins %.1f ps apart after trimming %s" [lane_pin_spread] \
+    [expr {[llength $trimmed] ? [join $trimmed ", "] : "none"}]]
+}

@@ -34,6 +34,7 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0 || -$offset_before
     balance_top_leaves $clock_balance_master $clock_balance_half_step $clock_leaf_percentile 3 \
       [lane_register_arrival]
     balance_lane_clocks $clock_balance_master $clock_balance_half_step $clock_pin_tolerance {}
+    trim_lane_pins $clock_trim_masters $clock_trim_tolerance $clock_trim_slew
     upsize_slow_drivers
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 0
