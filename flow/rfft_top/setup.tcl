@@ -63,12 +63,13 @@ set clock_balance_master BUFx12f_ASAP7_75t_SL
 set clock_balance_half_step 10
 set clock_leaf_percentile 50
 set clock_pin_tolerance 12
-# cells that the lane pins' last delay stages are trimmed with, the trim's tolerance (ps) and slew limit (ps)
+# cells that the lane pins' last delay stages are trimmed with, the trim's tolerance (ps) and slew limit (ps); a
+# slower edge at a lane pin puts the lane's registers later from its first cell (about 0.2 ps a ps of slew)
 set clock_trim_masters {BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
   BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_trim_tolerance 2.0
-set clock_trim_slew 40
+set clock_trim_slew 25
 
 # repair margins, ps
 set setup_margin 10
