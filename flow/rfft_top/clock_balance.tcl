@@ -26,8 +26,17 @@ proc lane_register_arrival {} {
   expr {[tcl::mathop::+ {*}$lanes] / [llength $lanes] + $lane_mean}
 }
 
+# late clock arrival at each lane's clock pin, by lane instance name
+proc lane_pin_arrivals {} {
+  set arrivals [dict create]
+  foreach lane [instances_of rfft_lane] {
+    dict set arrivals [$lane getName] [get_property [get_pins [$lane getName]/clk] arrival_max_rise]
+  }
+  return $arrivals
+}
+
 proc lane_pin_spread {} {
-  set values [lmap lane [instances_of rfft_lane] {get_property [get_pins [$lane getName]/clk] arrival_max_rise}]
+  set values [dict values [lane_pin_arrivals]]
   expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
 }
 
@@ -61,10 +70,7 @@ proc delay_lane_pin {lane master} {
 # stage.
 proc balance_lane_clocks {master half_step tolerance estimate} {
   for {set round 0} {$round < 3} {incr round} {
-    set arrivals [dict create]
-    foreach lane [instances_of rfft_lane] {
-      dict set arrivals [$lane getName] [get_property [get_pins [$lane getName]/clk] arrival_max_rise]
-    }
+    set arrivals [lane_pin_arrivals]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set added {}
     foreach lane [instances_of rfft_lane] {
@@ -144,10 +150,7 @@ proc balance_top_leaves {master half_step percentile rounds {floor 0}} {
 # of the given cells that brings its arrival nearest to the latest pin's, among those that keep the pin's slew
 # within the limit.
 proc trim_lane_pins {masters tolerance slew_limit} {
-  set arrivals [dict create]
-  foreach lane [instances_of rfft_lane] {
-    dict set arrivals [$lane getName] [get_property [get_pins [$lane getName]/clk] arrival_max_rise]
-  }
+  set arrivals [lane_pin_arrivals]
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set trimmed {}
   foreach lane [instances_of rfft_lane] {
