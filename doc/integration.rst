@@ -69,7 +69,7 @@ Clock
 ``clk`` enters at the southwest corner from the PLL and must be driven there with the clock's own edge. One tree
 from the pin clocks the top's registers and the lane pins; the lanes' own trees start at the middle of each
 lane's south edge. Insertion and skew over all ``clk`` registers of both levels, derated at SS, from the flat
-timing of the closing sign-off run named in the README (closing-4, commit 18ce0d8):
+timing of the closing sign-off run named in the README (closing-5, commit b9cbfdc):
 
 .. list-table::
    :header-rows: 1
@@ -80,12 +80,12 @@ timing of the closing sign-off run named in the README (closing-4, commit 18ce0d
      - Final
    * - Insertion, latest register
      - 600 ps
-     - 566.6 ps
-     - 574.9 ps
+     - 518.7 ps
+     - 519.5 ps
    * - Skew over all registers
      - 100 ps
-     - 90.5 ps
-     - 97.8 ps
+     - 87.1 ps
+     - 87.9 ps
 
 ``hclk`` is asynchronous to ``clk``, 400 MHz, with a tree of its own from the south edge.
 
@@ -137,7 +137,7 @@ VSS at (40 + 40i, 40 + 40j) um (``signoff/rfft_top.bumps.toml``, written from th
 
 The static IR limit is 3% for each rail, shared out as 2.5% to the top and 0.5% to each lane, since the drops add.
 
-Power and drop from the sign-off runs of closing-4 (commit 18ce0d8); the power is an estimate, since the memories' power
+Power and drop from the sign-off runs of closing-5 (commit b9cbfdc); the power is an estimate, since the memories' power
 is their typical model's at every corner (``doc/specification.rst``, Power and supply grid).
 
 .. list-table::
@@ -147,8 +147,8 @@ is their typical model's at every corner (``doc/specification.rst``, Power and s
      - Base
      - Final
    * - Power at SS, 1.0 GHz, top (estimate)
-     - 539.2 mW
-     - 546.2 mW
+     - 537.1 mW
+     - 544.8 mW
    * - IR drop, worst rail, top
      - 0.98%
      - 0.99%
@@ -192,15 +192,15 @@ Open items
 ----------
 
 The open items of each revision stand in ``signoff/pending`` with their figures and causes, and in the README.
-At this revision of the notes (closing-4, commit 18ce0d8): both revisions are signed off at both levels. Open:
-the plan's clock budgets inside the met requirement (at the base, lane insertion from its pin 232.0 ps against
-200 ps, lane skew 57.9 ps against 30 ps, lane pin spread 28.9 ps against 20 ps, lane port pairs 33.9 ps against
-15 ps; at the final revision 241.0, 61.5, 28.8 and 34.1 ps). The final revision's skew over all registers is
-2.2 ps inside its limit. No router marker is waived: the lane's grid cuts a supply strap's end back where it
+At this revision of the notes (closing-5, commit b9cbfdc): both revisions are signed off at both levels. Open:
+the plan's clock budgets inside the met requirement (at the base, lane skew 49.9 ps against 30 ps, lane pin
+spread 21.9 ps against 20 ps, lane port pairs 28.3 ps against 15 ps, while the lane insertion from its pin,
+199.1 ps, meets its 200 ps; at the final revision 201.6, 54.4, 21.6 and 25.4 ps, the insertion included). No
+router marker is waived: the lane's grid cuts a supply strap's end back where it
 came within the technology LEF's spacing of a south pin (one VSS strap end at ``cfg_wdata[2]``), with no pin
 moved (``runs/lane_router_marker.rst``).
 
-``signoff run --release`` passes on these layouts at both levels of both revisions, and no release is tagged
-from them. Release 1.0 (tag ``v1.0``; the README's Release section) holds the layouts of
+``signoff run --release`` has not been run on these layouts (it passed on closing-4's, the layouts before the
+lane clock mend), and no release is tagged from them. Release 1.0 (tag ``v1.0``; the README's Release section) holds the layouts of
 closing-3, on which ``signoff run --release`` passes at both levels of both revisions, with one waived router
 marker in each lane revision; a top integrated against release 1.0's views keeps them.

@@ -450,6 +450,11 @@ its timing view, which is the lane's latest register. The ECO stage then balance
   leaf where that is later, gets a stage ahead of it, for at most three rounds.
 * Every lane pin gets a stage while the lanes' mean is more than 10 ps ahead of the top's registers' mean.
 
+The stages leave the lane pins up to one stage apart. The last stage ahead of each lane pin that is then more
+than 2 ps before the latest pin takes the buffer, ``BUFx4f`` to ``BUFx24`` in LVT or SLVT, that brings its pin
+nearest the latest pin while the edge at the pin stays within 25 ps; a slower edge there would put the lane's
+registers later from its first cell.
+
 A trunk of repeaters from the pin to the die centre with matched branches to the lane pins was planned first.
 It leaves the top's registers in the strips about 1 mm of clock path from the pin, and it took the insertion to
 600 ps or beyond. The record of those runs is ``runs/clock_structure.rst``.
@@ -459,8 +464,11 @@ The plan's budgets within that are 360 ps to the lane pins with the pins within 
 from the lane pin with 30 ps of skew, and 15 ps between the registers on the two sides of every lane port.
 
 The lane's clock enters at the middle of its south edge. The tree builder builds the lane's tree from the
-pin, with the root buffer ``clk_root`` beside it, SLVT buffers from ``BUFx6f`` to ``BUFx16f`` and a skew aim of
-20 ps. The memories' clock pins are taken off before the tree and hung three levels above the nearest
+pin, with the root buffer ``clk_root``, SLVT buffers from ``BUFx6f`` to ``BUFx16f`` and a skew aim of 30 ps, the
+plan's lane skew budget. The builder keeps about 33 ps of its aim back for routing, so with an aim of 20 ps it
+bought the tree's own skew with latency, up to 28 ps more at every register (``runs/lane_clock_budgets.rst``).
+The clock gates that the RTL places as ``ICGx1_ASAP7_75t_R`` become ``ICGx2_ASAP7_75t_SL`` before the tree is
+built; as RVT cells they were the tree's slowest stage, with the lane's latest registers behind them. The memories' clock pins are taken off before the tree and hung three levels above the nearest
 register's leaf afterwards, each through a buffer of its own, the bank pairs' in the short rows at the top of
 their pin gaps, so that the memories are clocked ahead of the registers around them.
 
@@ -472,11 +480,12 @@ again on the wires routed after that. The LVT roots give the final lane cells on
 arrival: its port registers sit 6 to 8 ps later against its own mean than the base's, and the SLVT sizes alone
 moved the arrival in steps of about 4 ps. The final top's frozen balance rests on that match.
 
-The plan's lane budgets (200 ps from the pin, 30 ps of skew) are not met. The routed base lane reads about
-218 ps and 53 ps derated in the flat timing, and the lane alone the same skew, measured over every pair of its
-registers (memory clock pins are not counted) with the shared part's pessimism removed. Of the worst pair's 53 ps, about half is nominal spread and
-half the derates on the branches that the two registers do not share, since the builder's tree parts at its
-root. A designed trunk was tried to lengthen the shared part: a hub at the point with the least longest way to
+The plan's lane skew budget (30 ps) is not met, and its insertion budget (200 ps from the pin) only at the base.
+In the flat timing of closing-5 the routed base lane reads 199.1 ps and 49.9 ps derated, the final lane 201.6 ps
+and 54.4 ps, and the lane alone the same skew, measured over every pair of its registers (memory clock pins are
+not counted) with the shared part's pessimism removed. Of the base lane's worst pair's 49.9 ps, 27.4 ps is
+nominal spread and 22.4 ps the derates on the branches that the two registers do not share, since the
+builder's tree parts at its root. A designed trunk was tried to lengthen the shared part: a hub at the point with the least longest way to
 ten register clusters, a branch buffer at the hub for each cluster, branches matched in length on M5 and M6,
 a tap buffer at each cluster, copies of the clock gates under each tap and the builder below gates and taps.
 It brought the lane's skew to 42 to 47 ps and its insertion to 225 to 250 ps, and its port pairs from 31 to
@@ -658,15 +667,15 @@ loads at the ports are a ``BUFx4_ASAP7_75t_L`` and 4 fF at lane pins, and the sa
 edge.
 
 Top cell count. The plan first counted 14,000 cells for the top: the synthesized logic and registers alone.
-The placed and routed top holds nearly twice that. Placement adds about 6,200 repair buffers, most of them on
+The placed and routed top holds nearly twice that. Placement adds about 6,100 repair buffers, most of them on
 the ingest buses and read streams that cross the die through the channels, where a wire of 200 to 450 um
 needs buffering for slew and setup. The clock tree adds about 1,100 buffers for 8,000 registers spread over the
-strips, and the ECO stage about 120 more to balance the tree on extracted wires (``Clocks``). Hold repair adds
-about 3,300 buffers, most of them in the ingest and the read merge, on paths between the top's registers and the
+strips, and the ECO stage about 150 more to balance the tree on extracted wires (``Clocks``). Hold repair adds
+about 3,100 buffers, most of them in the ingest and the read merge, on paths between the top's registers and the
 lanes' port registers: the two ends share only the first part of the clock tree, the derates weigh against the
 short wire between them, and the lanes' port registers arrive a few ps after the lanes' mean that the top is
 balanced to. The plan's figure is now 27,000, within the limit of 28,000. Cells of the top by kind after each
-stage of the layout of the closing sign-off run (closing-4, commit 18ce0d8), ``checks/cell_counts.py`` on the
+stage of the layout of the closing sign-off run (closing-5, commit b9cbfdc), ``checks/cell_counts.py`` on the
 stage netlists; the final revision's ECO adds none:
 
 .. list-table::
@@ -691,35 +700,35 @@ stage netlists; the final revision's ECO adds none:
      - 176
      - 176
    * - Logic
-     - 7,921
-     - 7,924
-     - 7,885
-     - 7,885
-     - 7,894
+     - 7,765
+     - 7,768
+     - 7,750
+     - 7,750
+     - 7,764
    * - Repair buffers
      -
-     - 6,164
-     - 6,415
-     - 6,383
-     - 6,272
+     - 6,068
+     - 6,057
+     - 6,005
+     - 5,928
    * - Hold buffers
      -
      -
-     - 1,325
-     - 2,692
-     - 3,288
+     - 1,071
+     - 2,699
+     - 3,077
    * - Clock buffers
      -
      -
-     - 1,120
-     - 1,120
-     - 1,236
+     - 1,136
+     - 1,136
+     - 1,282
    * - Total
-     - 15,998
-     - 22,165
-     - 24,822
-     - 26,157
-     - 26,767
+     - 15,842
+     - 21,913
+     - 24,091
+     - 25,667
+     - 26,128
 
 By unit in the final layout, with a buffer counted in the unit of the nearest named cell that it drives (or,
 failing that, that drives it):
@@ -736,61 +745,61 @@ failing that, that drives it):
      - Clock buffers
      - Total
    * - Read merge (``u_read_merge``)
-     - 6,295
+     - 6,294
      - 160
-     - 5,161
-     - 3,300
-     - 1,337
-     - 899
-     - 17,152
+     - 5,091
+     - 3,225
+     - 1,428
+     - 946
+     - 17,144
    * - Ingest (``u_ingest``)
-     - 597
+     - 595
      -
-     - 623
-     - 963
-     - 1,248
-     - 132
-     - 3,563
+     - 622
+     - 885
+     - 811
+     - 118
+     - 3,031
    * - Registers (``u_regs``)
      - 713
      - 16
-     - 877
-     - 1,415
-     - 206
-     - 170
-     - 3,397
+     - 865
+     - 1,230
+     - 316
+     - 180
+     - 3,320
    * - Sequencer (``u_sequencer``)
-     - 188
+     - 191
      -
-     - 1,001
-     - 76
-     - 17
-     -
-     - 1,282
+     - 960
+     - 83
+     - 48
+     - 1
+     - 1,283
    * - AHB-Lite slave (``u_ahb``)
      - 92
      -
-     - 210
-     - 171
-     - 438
-     - 12
-     - 923
+     - 199
+     - 162
+     - 417
+     - 16
+     - 886
    * - Resets and synchronizers
      - 16
      -
      - 12
-     - 29
+     - 31
      - 34
-     - 15
-     - 106
+     - 10
+     - 103
    * - Ports and clock root
      -
      -
-     - 10
-     - 318
-     - 8
-     - 8
-     - 344
+     - 15
+     - 312
+     - 23
+     - 11
+     - 361
 
 Final revision
 --------------

@@ -609,3 +609,99 @@ over the core less the macros. Overflow, hold and DRC figures come with routing 
      - as closing-4
      -
      - ``reset_race_and_empty_periods.rst``, ``signoff/release_closing4.txt``
+   * - lane-0e41a6f
+     - 0e41a6f, empty build folder
+     - lane
+     - final; clock stage read against closing-4's
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``lane_clock_budgets.rst``: builder's latency 198.2 to 215.2 ps at the clock stage
+   * - budget-1
+     - 1e5c871, lane skew limit 30 ps
+     - lane, top, final lane, final top
+     - final, flat timing
+     - +50.5, +41.1 flat
+     - 0
+     - +7.6, +7.6 flat (FF)
+     -
+     -
+     -
+     -
+     - ``lane_clock_budgets.rst``
+   * - budget-2
+     - 1e5c871, limit 30 ps, gates ICGx1 SLVT
+     - lane, top, final lane, final top
+     - final, flat timing
+     - +37.6, +37.9 flat
+     - 0
+     - +7.3, +7.5 flat (FF)
+     -
+     -
+     -
+     -
+     - ``lane_clock_budgets.rst``
+   * - budget-3
+     - 1e5c871, limit 30 ps, gates ICGx2 SLVT
+     - lane, top, final lane, final top
+     - final, flat timing
+     - +48.6, +56.5 flat
+     - 0
+     - +2.6, +2.6 flat (FF)
+     -
+     -
+     -
+     -
+     - ``lane_clock_budgets.rst``
+   * - budget-4
+     - 1e5c871 with 6c5e194's scripts
+     - lane, top, final lane, final top
+     - final, flat timing, lane clock match, top frozen, router markers
+     - +48.6, +56.5 flat
+     - 0
+     - +2.6, +2.6 flat (FF)
+     -
+     - 0, 0, 0, 0 (router)
+     -
+     -
+     - ``lane_clock_budgets.rst``
+   * - budget-5
+     - 6c5e194, trim slew 25 ps (b9cbfdc's scripts)
+     - lane, top, final lane, final top
+     - final, flat timing
+     - +48.6, +56.5 flat
+     - 0
+     - +2.6, +2.6 flat (FF)
+     -
+     -
+     -
+     -
+     - ``lane_clock_budgets.rst``
+   * - pre2
+     - 6c5e194, empty build folder
+     - lane, top, final lane, final top
+     - base lane sign-off PASS (28 passed); stopped in the base top's
+     - as budget-4
+     - 0
+     - as budget-4
+     -
+     -
+     - 27,101 lane
+     - 52.32 lane
+     - ``lane_clock_budgets.rst``
+   * - closing-5
+     - b9cbfdc, empty build folder
+     - lane, top, final lane, final top
+     - sign-off, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout; PASS at all four
+     - +51.7, +107.3, +64.6, +105.8; +48.6 and +56.5 flat
+     - 0
+     - +5.1, +6.7, +6.6, +6.7; +2.6 and +2.6 flat
+     - 0
+     - 0, 0, 0, 0
+     - 27,101, 26,128, 28,969, 26,128
+     - 52.32 lane, 55.78 final lane
+     - ``lane_clock_budgets.rst``, ``signoff/``, README

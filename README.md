@@ -10,7 +10,7 @@ network-on-chip stream. The final revision adds time-domain interference excisio
 
 ![Routed top](doc/pictures/rfft_top_routed.png)
 
-The routed base top of run closing-4 (commit 18ce0d8; drawn from its final DEF by `flow/picture.tcl`, as `make
+The routed base top of run closing-5 (commit b9cbfdc; drawn from its final DEF by `flow/picture.tcl`, as `make
 pictures` does): two columns of four lanes (217.08 x 101.52 um each) in a 510.84 x 461.16 um die, the ingest
 strip on the west, the read merge in the wider east strip, the AHB-Lite slave and sequencer in the south strip,
 under the M8 and M9 supply mesh. The routed lane is in `doc/pictures/rfft_lane_routed.png`.
@@ -18,38 +18,32 @@ under the M8 and M9 supply mesh. The routed lane is in `doc/pictures/rfft_lane_r
 Status
 ------
 
-Both revisions are signed off at both levels on `main`, in the closing run closing-4: `make -j3 signoff
-SIGNOFF_FLAGS=--record THREADS=6 SIGNOFF_THREADS=10` on a clean checkout of commit 18ce0d8 with an empty build
-folder (`runs/reset_race_and_empty_periods.rst`). The commits after 18ce0d8 change only documents, run records,
-the layout pictures and the figures that the run wrote to `runs/signoff.csv`. Its verdicts:
+Both revisions are signed off at both levels on `main`, in the closing run closing-5: `make -j3 signoff
+SIGNOFF_FLAGS=--record THREADS=6 SIGNOFF_THREADS=10` on a clean checkout of commit b9cbfdc with an empty build
+folder (`runs/lane_clock_budgets.rst`). The commits after b9cbfdc change documents, run records, the layout
+pictures and the figures that the run wrote to `runs/signoff.csv`, and one procedure of
+`flow/rfft_top/clock_balance.tcl` (534bce4), with which a rebuild wrote the run's four final DEF files byte for
+byte. Its verdicts:
 
-    SIGNOFF PASS rfft_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS rfft_lane_final: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS rfft_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS rfft_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rfft_lane_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rfft_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS rfft_top_final: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The lock check found no reference copy of the locked limits beside the clean checkout when the first three runs
-started (it was given before the final top's run); `signoff run --only lock` on the same checkout passed at the
-lane, the final lane and the base top. The record check reads "not compared" in a run that writes the record.
-Excerpts of the reports are in `runs/signoff/`.
+The record check reads "not compared" in a run that writes the record. Excerpts of the reports are in
+`runs/signoff/`.
 
 The project's checks of the run pass: scan shift (4 of 4 lane chains, 35 of 35 top chains), four-state reset (7
 of 7, 6 of 6 control outputs), the lane abstract's check, the bump plan against the routed top, the router's
 markers (0 in each of the four final databases, no waiver), the hand-off SDCs against the flow's constraints (24
-of 24, within 0.0009 ps), the final top against the base (outline, 0 of 766 pins, 0 cells moved, removed,
-resized or added), the final lane's clock arrival against the base's (+3.60 ps mean, +0.20 ps at the port
+of 24, within 0.0018 ps), the final top against the base (outline, 0 of 766 pins, 0 cells moved, removed,
+resized or added), the final lane's clock arrival against the base's (+1.31 ps mean, -3.28 ps at the port
 registers, within 5 ps), flat timing against the requirement at both revisions, utilization, SLVT share,
 channels, taps and memory power. The flat timing misses the plan's budgets inside the met requirement, so
 `make signoff` ends with an error; that item is open below.
 
-`signoff run --release` passes on these layouts at all four levels, each with its lock check and its record
-check against closing-4's record passed (runs rel4-lane, rel4-lane-final, rel4-top and rel4-top-final, in
-closing-4's checkout; `runs/signoff/release_closing4.txt`):
-
-    SIGNOFF PASS rfft_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS rfft_lane_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF PASS rfft_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    SIGNOFF PASS rfft_top_final: 31 passed; not applicable: antenna, rebuilt, faults
+`signoff run --release` has not been run on these layouts. On closing-4's layouts, the ones before the lane
+clock mend, it passed at all four levels (`runs/signoff/release_closing4.txt`).
 
 No release is tagged from them; release 1.0 (below) stays the released design. Against release 1.0, `main`
 holds:
@@ -65,7 +59,13 @@ holds:
 - The scan reorder never ends a chain on a synchroniser's first stage; the flow reads parasitics for each corner
   in sessions with two; the final lane's clock match was redone (`runs/lane_clock_structure.rst`).
 - `make signoff` in steps that run side by side (`mk/signoff.mk`).
+- The lane's tree at the plan's lane skew budget as its skew limit, the RTL's clock gates as SLVT `ICGx2`, and
+  the top's lane pins trimmed to within 2 ps: the lane insertion from its pin 199.1 ps at the base (221.5 ps at
+  release 1.0), lane skew 49.9 ps (52.0), lane pin spread 21.9 ps (26.2), port pairs 28.3 ps (31.4)
+  (`runs/lane_clock_budgets.rst`).
 - Bench cases against surviving mutants (`runs/lane_mutants.rst`, `runs/top_mutants.rst`).
+- The wait of a request to a full lane is given whatever `noc_rsp_ready` did before it (interface,
+  Network-on-chip ports).
 
 The lane keeps the tree builder's clock tree; five trunk structures that were tried are recorded in
 `runs/lane_clock_structure.rst`, and the specification's Clocks section describes the tree.
@@ -73,17 +73,17 @@ The lane keeps the tree builder's clock tree; five trunk structures that were tr
 RTL freeze of the base: commit 6852afb; the mends above change the RTL of both revisions since. The lane outline
 is 4,020 sites by 376 rows (217.08 x 101.52 um), the top 510.84 x 461.16 um, both held by the locked limits.
 
-The figures below come from closing-4 (commit 18ce0d8) unless a row names another run. Its figures are in
+The figures below come from closing-5 (commit b9cbfdc) unless a row names another run. Its figures are in
 `runs/signoff.csv`, and the records of the runs that decided something in `runs/`.
 
 Open:
 
 - The plan's clock budgets inside the met requirement (`signoff/pending`, row flat_timing): at the base lane
-  insertion from its pin 232.0 ps (200), lane skew 57.9 ps (30), lane pin spread 28.9 ps (20), lane port pairs
-  33.9 ps (15); at the final revision 241.0, 61.5, 28.8 and 34.1 ps. The final revision's skew over all
-  registers, 97.8 ps, is 2.2 ps inside the requirement's 100 ps.
+  skew 49.9 ps (30), lane pin spread 21.9 ps (20), lane port pairs 28.3 ps (15), while the lane insertion from
+  its pin, 199.1 ps, meets its 200 ps; at the final revision 201.6, 54.4, 21.6 and 25.4 ps, the insertion
+  included. Each is below release 1.0's figure at the same revision.
 
-Known limits of the sign-off evidence, from closing-4's reports:
+Known limits of the sign-off evidence, from closing-5's reports:
 
 - DRC: the command's deck runs on a sample of windows each run (489 of 2,444 at the top, 49 of 242 at the
   lane) and does not judge markers in the rules that the kit's own blocks break too; its routing check also
@@ -101,6 +101,8 @@ Known limits of the sign-off evidence, from closing-4's reports:
   `runs/top_mutants.rst` or `runs/reset_race_and_empty_periods.rst`, none proved.
 - The wait bound of a request to a full lane (interface, Network-on-chip ports) rests on simulation and a
   reading of the RTL, not a proof.
+- Flat hold at FF is +2.6 ps, on the `hclk` path from `u_ahb.irq_error` to the `irq_error` port (+6.7 ps on
+  `clk`); closing-4 read +7.6 ps.
 
 Release
 -------
@@ -116,7 +118,7 @@ the specification, the interface document, the design review's findings, and the
 `signoff/`. The base revision is for the sample tapeout and the final revision for the production stepping.
 
 Its bars are `signoff run --release` at each level and revision, on closing-3's layouts and against closing-3's
-record (`runs/signoff.csv` at `v1.0`; on `main` that file holds closing-4's); all four pass, each with its record check passed (excerpts in `runs/signoff/release.txt`):
+record (`runs/signoff.csv` at `v1.0`; on `main` that file holds closing-5's); all four pass, each with its record check passed (excerpts in `runs/signoff/release.txt`):
 
 | Level | Revision | `--release` verdict | Run |
 |---|---|---|---|
@@ -129,8 +131,8 @@ Every revision and level is signed off. Open at the release: the plan's clock bu
 requirement (`signoff/pending`, row flat_timing), and the waived router marker in each lane revision
 (`runs/lane_router_marker.rst`).
 
-`main` differs from release 1.0 as listed under Status; its layouts are signed off (closing-4) and pass the
-release bars (Status), and no release is tagged from them.
+`main` differs from release 1.0 as listed under Status; its layouts are signed off (closing-5), the release bars
+have not been run on them, and no release is tagged from them.
 `git checkout v1.0` and `make handoff handoff-final` build release 1.0's.
 
 Targets against results
@@ -141,26 +143,26 @@ parasitics. Whole-design figures come from the project's flat timing and figure 
 
 | Target | Limit | Lane | Top | Whole design | Run |
 |---|---|---|---|---|---|
-| Core clock, setup WNS | 1.0 GHz, >= 0 ps | +50.7 ps | +58.4 ps | +39.9 ps flat | closing-4, sign-off and flat timing |
-| Hold WNS (FF) | >= 0 ps | +5.0 ps | +8.1 ps | +7.6 ps flat | closing-4 |
-| Clock insertion, derated | <= 600 ps (200 lane, 360 top) | 221.2 ps alone, 232.0 ps in the top | 334.7 ps to the lane pins | 566.6 ps | closing-4, flat timing |
-| Clock skew, derated | <= 100 ps (30 lane, 20 lane pins) | 27.9 ps alone, 57.9 ps in the top | lane pins 28.9 ps | 90.5 ps | closing-4, flat timing |
-| Port register pairs across a lane edge | 15 ps (budget) | | | 33.9 ps worst, 849 of 1,520 over | closing-4, flat timing |
-| Utilization, routed lane | 52% (base) | 52.80% | | | closing-4, `checks/design_figures.py` |
-| Cells placed | 48,000 lane, 28,000 top (limits) | 27,475 | 26,767 | 246,567 | closing-4 |
+| Core clock, setup WNS | 1.0 GHz, >= 0 ps | +51.7 ps | +107.3 ps | +48.6 ps flat | closing-5, sign-off and flat timing |
+| Hold WNS (FF) | >= 0 ps | +5.1 ps | +6.7 ps | +2.6 ps flat | closing-5 |
+| Clock insertion, derated | <= 600 ps (200 lane, 360 top) | 202.7 ps alone, 199.1 ps in the top | 319.8 ps to the lane pins | 518.7 ps | closing-5, flat timing |
+| Clock skew, derated | <= 100 ps (30 lane, 20 lane pins) | 29.0 ps alone, 49.9 ps in the top | lane pins 21.9 ps | 87.1 ps | closing-5, flat timing |
+| Port register pairs across a lane edge | 15 ps (budget) | | | 28.3 ps worst, 955 of 1,520 over | closing-5, flat timing |
+| Utilization, routed lane | 52% (base) | 52.32% | | | closing-5, `checks/design_figures.py` |
+| Cells placed | 48,000 lane, 28,000 top (limits) | 27,101 | 26,128 | 242,936 | closing-5 |
 | SRAM macros | 13 a lane, 104 in all | 13 | 8 lanes | 104 | floorplan |
-| SLVT share of cells | <= 25% | 5.29% | 5.57% | 5.32% | closing-4, `checks/design_figures.py` |
-| Channels between lanes | <= 12 um | | 11.592 um, 11.952 um | | closing-4, `checks/design_figures.py` |
-| Static IR drop | <= 3% (0.5% lane, 2.5% top) | 0.37% | 0.98% | | closing-4 |
-| Power at 1.0 GHz, workload | memories at least at the specification's figures | 66.3 mW, 51.6 mW of it memories | 539.2 mW, 530.3 mW of it the lanes | | closing-4 |
-| Sustained workload, samples per 1,000 cycles per lane | 1000 | | 1000 | | closing-4, top bench |
-| Mutants | 85% general, 70% control | 90.0%, 95.0% | 93.3%, 95.0% | | closing-4; `runs/lane_mutants.rst`, `runs/top_mutants.rst` |
-| Coverage, lines / branches | sign-off | 99.3% / 98.6% | 99.1% / 98.1% | | closing-4 |
-| DRC, LVS | no error | 0 DRC, LVS pass | 0 DRC, LVS pass | | closing-4 |
-| Router markers (sign-off routing check, sampled tiles) | none | 0 | 0 | | closing-4 |
-| Router markers (the router's check of the whole layout) | none | 0, no waiver | 0 | | closing-4, `make check-router-markers` |
-| Scan shift, four-state reset | every chain, every control output | 4 of 4 chains, 7 of 7 outputs | 35 of 35 chains, 6 of 6 outputs | | closing-4, `make check-*` |
-| Hand-off SDC against the flow's constraints | every port within 0.1 ps | 12 of 12 files | 12 of 12 files | largest difference 0.0009 ps | closing-4, `make check-handoff-sdc` |
+| SLVT share of cells | <= 25% | 5.76% | 5.74% | 5.76% | closing-5, `checks/design_figures.py` |
+| Channels between lanes | <= 12 um | | 11.592 um, 11.952 um | | closing-5, `checks/design_figures.py` |
+| Static IR drop | <= 3% (0.5% lane, 2.5% top) | 0.37% | 0.98% | | closing-5 |
+| Power at 1.0 GHz, workload | memories at least at the specification's figures | 66.0 mW, 51.6 mW of it memories | 537.1 mW, 528.3 mW of it the lanes | | closing-5 |
+| Sustained workload, samples per 1,000 cycles per lane | 1000 | | 1000 | | closing-5, top bench |
+| Mutants | 85% general, 70% control | 90.0%, 95.0% | 93.3%, 95.0% | | closing-5; `runs/lane_mutants.rst`, `runs/top_mutants.rst` |
+| Coverage, lines / branches | sign-off | 99.3% / 98.6% | 99.1% / 98.1% | | closing-5 |
+| DRC, LVS | no error | 0 DRC, LVS pass | 0 DRC, LVS pass | | closing-5 |
+| Router markers (sign-off routing check, sampled tiles) | none | 0 | 0 | | closing-5 |
+| Router markers (the router's check of the whole layout) | none | 0, no waiver | 0 | | closing-5, `make check-router-markers` |
+| Scan shift, four-state reset | every chain, every control output | 4 of 4 chains, 7 of 7 outputs | 35 of 35 chains, 6 of 6 outputs | | closing-5, `make check-*` |
+| Hand-off SDC against the flow's constraints | every port within 0.1 ps | 12 of 12 files | 12 of 12 files | largest difference 0.0018 ps | closing-5, `make check-handoff-sdc` |
 | Protocol models | no error | tile ownership: 3.9 M states | handshake: 4.3 M states | | `make model` (143bf68) |
 | FFT SQNR, full-scale tone | stated in the specification | 62.1 dB | | | `python3 model/rfft_model.py` |
 
@@ -168,20 +170,20 @@ The final revision:
 
 | Target | Limit | Final lane | Final top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | closing-4 |
-| Outline, pins, pin order against the base (frozen) | no change | 0, 0, 0 changes | outline, 0 of 766 pins, pin order and placement unchanged; 0 cells moved, removed, resized or added | closing-4, sign-off frozen check and `make check-top-final-frozen` |
-| Clock arrival against the base lane (FR-02) | within 5 ps | mean +3.60 ps, port registers +0.20 ps | | closing-4, `make check-lane-clock-final` |
-| Clock insertion, skew over all registers | 600 ps, 100 ps | | 574.9 ps, 97.8 ps (flat timing of both levels) | closing-4, flat timing |
-| Core clock, setup WNS / hold WNS (FF) | >= 0 ps | +30.4 ps / +6.6 ps | +58.6 ps / +8.1 ps; +50.2 ps / +7.0 ps flat | closing-4 |
-| Utilization, routed lane (project's script) | the plan's 56% | 55.93% | | closing-4, `checks/design_figures.py` |
-| Cells placed | 48,000 lane, 28,000 top (limits) | 29,128 (base 27,475) | 26,767 (the ECO adds none) | closing-4 |
-| Power at 1.0 GHz, workload, with excision | memories at least at the specification's figures | 67.1 mW, 51.6 mW of it memories | 546.2 mW, 537.2 mW of it the lanes | closing-4 |
-| Static IR drop | 0.5% lane, 2.5% top | 0.37% | 0.99% | closing-4 |
-| Mutants | 85% general, 70% control | 86.7%, 100% | 93.3%, 90.0% | closing-4; `runs/reset_race_and_empty_periods.rst` |
-| Coverage, lines / branches | sign-off | 99.4% / 98.8% | 99.2% / 98.3% | closing-4 |
-| DRC, LVS, router markers (sign-off) | none | 0, pass, 0 | 0, pass, 0 | closing-4 |
-| Router markers (the router's whole layout) | none | 0 | 0 | closing-4, `make check-router-markers` |
-| Sustained workload | 1000 per 1,000 cycles | | 1000, with interference bursts that the threshold flags | closing-4, top bench |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | closing-5 |
+| Outline, pins, pin order against the base (frozen) | no change | 0, 0, 0 changes | outline, 0 of 766 pins, pin order and placement unchanged; 0 cells moved, removed, resized or added | closing-5, sign-off frozen check and `make check-top-final-frozen` |
+| Clock arrival against the base lane (FR-02) | within 5 ps | mean +1.31 ps, port registers -3.28 ps | | closing-5, `make check-lane-clock-final` |
+| Clock insertion, skew over all registers | 600 ps, 100 ps | | 519.5 ps, 87.9 ps (flat timing of both levels) | closing-5, flat timing |
+| Core clock, setup WNS / hold WNS (FF) | >= 0 ps | +64.6 ps / +6.6 ps | +105.8 ps / +6.7 ps; +56.5 ps / +2.6 ps flat | closing-5 |
+| Utilization, routed lane (project's script) | the plan's 56% | 55.78% | | closing-5, `checks/design_figures.py` |
+| Cells placed | 48,000 lane, 28,000 top (limits) | 28,969 (base 27,101) | 26,128 (the ECO adds none) | closing-5 |
+| Power at 1.0 GHz, workload, with excision | memories at least at the specification's figures | 67.0 mW, 51.6 mW of it memories | 544.8 mW, 535.8 mW of it the lanes | closing-5 |
+| Static IR drop | 0.5% lane, 2.5% top | 0.37% | 0.99% | closing-5 |
+| Mutants | 85% general, 70% control | 86.7%, 100% | 93.3%, 90.0% | closing-5; `runs/reset_race_and_empty_periods.rst` |
+| Coverage, lines / branches | sign-off | 99.4% / 98.8% | 99.2% / 98.3% | closing-5 |
+| DRC, LVS, router markers (sign-off) | none | 0, pass, 0 | 0, pass, 0 | closing-5 |
+| Router markers (the router's whole layout) | none | 0 | 0 | closing-5, `make check-router-markers` |
+| Sustained workload | 1000 per 1,000 cycles | | 1000, with interference bursts that the threshold flags | closing-5, top bench |
 
 Documents
 ---------
