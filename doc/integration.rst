@@ -200,7 +200,7 @@ router marker is waived: the lane's grid cuts a supply strap's end back where it
 came within the technology LEF's spacing of a south pin (one VSS strap end at ``cfg_wdata[2]``), with no pin
 moved (``runs/lane_router_marker.rst``).
 
-``signoff run --release`` has not been run on these layouts (it passed on closing-4's, the layouts before the
-lane clock mend), and no release is tagged from them. Release 1.0 (tag ``v1.0``; the README's Release section) holds the layouts of
+``signoff run --release`` passes on these layouts at both levels of both revisions, and no release is tagged
+from them. Release 1.0 (tag ``v1.0``; the README's Release section) holds the layouts of
 closing-3, on which ``signoff run --release`` passes at both levels of both revisions, with one waived router
 marker in each lane revision; a top integrated against release 1.0's views keeps them.

@@ -705,3 +705,15 @@ over the core less the macros. Overflow, hold and DRC figures come with routing 
      - 27,101, 26,128, 28,969, 26,128
      - 52.32 lane, 55.78 final lane
      - ``lane_clock_budgets.rst``, ``signoff/``, README
+   * - rel5-lane, rel5-lane-final, rel5-top, rel5-top-final
+     - b9cbfdc, closing-5's build folder
+     - lane, final lane, top, final top
+     - ``signoff run --release`` against closing-5's record; PASS at all four
+     - as closing-5
+     - 0
+     - as closing-5
+     - 0
+     - 0, 0, 0, 0
+     - as closing-5
+     -
+     - ``lane_clock_budgets.rst``, ``signoff/release_closing5.txt``

@@ -210,6 +210,15 @@ registers -3.28 ps, within 5 ps); hand-off SDC 24 of 24 cases, largest differenc
 budgets at the base and 14 at the final revision (``signoff/pending``, row flat_timing), so ``make signoff``
 ends with an error.
 
+Release bars
+------------
+
+``signoff run signoff/<level>.toml --release -j 10`` at each level, one after the other, in closing-5's checkout and
+against the record that closing-5 wrote (runs rel5-lane, rel5-lane-final, rel5-top and rel5-top-final; 7, 7, 40 and
+39 minutes): SIGNOFF PASS at all four, 29, 30, 30 and 31 passed, each with its lock and record checks
+passed and the final revisions' frozen checks. Excerpts in ``runs/signoff/release_closing5.txt``. No release is
+tagged from these layouts.
+
 Flat timing, func mode, SS unless named:
 
 .. list-table::
@@ -335,4 +344,3 @@ Weaknesses found
   still names ``ICGx1_ASAP7_75t_R``.
 - The builder's reserve for routing and its skew limit interact in ways that this record reads from its reports
   only; a later netlist may again fall on the other side of a threshold of the builder.
-- Release bars (``signoff run --release``) have not been run on closing-5's layouts.

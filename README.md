@@ -42,8 +42,14 @@ registers, within 5 ps), flat timing against the requirement at both revisions, 
 channels, taps and memory power. The flat timing misses the plan's budgets inside the met requirement, so
 `make signoff` ends with an error; that item is open below.
 
-`signoff run --release` has not been run on these layouts. On closing-4's layouts, the ones before the lane
-clock mend, it passed at all four levels (`runs/signoff/release_closing4.txt`).
+`signoff run --release` passes on these layouts at all four levels, each with its lock check and its record
+check against closing-5's record passed (runs rel5-lane, rel5-lane-final, rel5-top and rel5-top-final, in
+closing-5's checkout; `runs/signoff/release_closing5.txt`):
+
+    SIGNOFF PASS rfft_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rfft_lane_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rfft_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rfft_top_final: 31 passed; not applicable: antenna, rebuilt, faults
 
 No release is tagged from them; release 1.0 (below) stays the released design. Against release 1.0, `main`
 holds:
@@ -131,8 +137,8 @@ Every revision and level is signed off. Open at the release: the plan's clock bu
 requirement (`signoff/pending`, row flat_timing), and the waived router marker in each lane revision
 (`runs/lane_router_marker.rst`).
 
-`main` differs from release 1.0 as listed under Status; its layouts are signed off (closing-5), the release bars
-have not been run on them, and no release is tagged from them.
+`main` differs from release 1.0 as listed under Status; its layouts are signed off (closing-5) and pass the
+release bars (Status), and no release is tagged from them.
 `git checkout v1.0` and `make handoff handoff-final` build release 1.0's.
 
 Targets against results
